@@ -35,8 +35,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/keep_cells.tcl
-export DIE_AREA = 0 0 242.0 36.99
-export CORE_AREA = 0.54 0.27 241.46 36.72
+export DIE_AREA = 0 0 242.0 38.34
+export CORE_AREA = 0.54 0.27 241.46 38.07
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ct_lane/macros.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
@@ -51,7 +51,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ct_lane/post_global_place.tcl
 export SCAN_CHAINS = clk_core:0 clk_half_i:1 clk_qtr_i:2 cfg_clk:3
 export SCAN_CFG_ROOT = cfg_clk
 
@@ -60,6 +60,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Leaves of 20 sinks over 34 um left burst FIFO clock pins at 72 ps of slew
+# at TT, over the 60 ps limit, so the leaves are kept small.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,80 @@
+# Every output port gets a buffer of its own. buffer_ports leaves out ports
+# driven by a kept cell (the divider's clock gates) and runs before the scan
+# outputs are stitched, so those still meet logic here.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+proc port_location {bterm master} {
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set x [expr {min(max([$box xMin], [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$die yMin]), [$die yMax] - [$master getHeight])}]
+  return [list $x $y]
+}
+
+proc is_port_buffer {iterm} {
+  return [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+}
+
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 && [is_port_buffer [lindex $iterms 0]]} continue
+
+  # The port keeps its net, which may carry the port's name, and the logic
+  # moves to a new net ahead of the buffer. A port name left on the inner net
+  # would short the buffer in the written netlist. Ports that share a net get
+  # one new net each.
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
+  if {[llength [$net getBTerms]] > 1} {
+    set port_net [odb::dbNet_create $block "port_net_$added"]
+    $bterm disconnect
+    $bterm connect $port_net
+    set inner $net
+  } else {
+    set port_net $net
+    set inner [odb::dbNet_create $block "port_net_$added"]
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $inst setDoNotTouch $kept
+    }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $inner
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    }
+  }
+  $buffer setLocation {*}[port_location $bterm $port_buffer]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 90 "port buffer on $name"
+  incr added
+}
+utl::info FLW 91 "added $added port buffers"
+
+# Global placement keeps port buffers out of the soft-blocked side channels
+# of the top, so pull every port buffer to its port and let the detailed
+# placer legalize it there.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {![is_port_buffer $iterm]} continue
+  set inst [$iterm getInst]
+  if {[$inst isFixed]} continue
+  $inst setLocation {*}[port_location $bterm [$inst getMaster]]
+  incr moved
+}
+utl::info FLW 92 "moved $moved port buffers beside their ports"
+global_connect
