@@ -49,7 +49,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The clock pins get their driver only at sign-off, as in the lane, so that a
+# timing view written from the flow's SDC counts no clock driver.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core cfg_clk}]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -39,7 +39,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports test_mode]
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core cfg_clk}]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -195,9 +195,23 @@ done
 test -f $(TOP_RESULTS)/4_cts.odb -a ! -f $(TOP_RESULTS)/4_cts.def
 endef
 
-.PHONY: top-cts top-grt top-route top-finish top-final
+.PHONY: top-cts top-repair top-grt top-route top-finish top-final
 top-cts:
 	$(TOP_BACK_END) do-cts
+
+# Repair after the tree, one mode and one corner a session: hold in mode func
+# and then in mode shift at FF, and setup at SS last. The result replaces
+# 4_cts.odb, which global routing reads.
+define top_repair_step
+$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/repair.tcl RUN_LOG_NAME_STEM=4_$(1)_repair_$(2)_$(3) \
+  REPAIR_INPUT=$(4) REPAIR_OUTPUT=4_$(1)_repair.odb REPAIR_MODE=$(2) REPAIR_KIND=$(3) CORNERS=$(5) run
+endef
+
+top-repair:
+	$(call top_repair_step,2,func,hold,4_1_cts.odb,fast)
+	$(call top_repair_step,3,shift,hold,4_2_repair.odb,fast)
+	$(call top_repair_step,4,func,setup,4_3_repair.odb,slow)
+	cp $(TOP_RESULTS)/4_4_repair.odb $(TOP_RESULTS)/4_cts.odb
 
 top-grt:
 	$(top_lane_abstract)
@@ -211,6 +225,7 @@ top-finish:
 
 top-final:
 	$(TOP_BACK_END) do-cts
+	$(MAKE) --no-print-directory top-repair
 	$(top_lane_abstract)
 	$(TOP_BACK_END) do-route do-finish do-gds
 

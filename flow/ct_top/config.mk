@@ -13,6 +13,7 @@ LANE_ONLY = ct_lane ct_lane_input ct_stage1 ct_burst_fifo ct_wr_link_tx ct_rd_li
 export VERILOG_FILES = $(RTL_DIR)/ct_pkg.sv \
   $(filter-out %/ct_pkg.sv %/fakeregfile_128x64.sv $(LANE_ONLY:%=\%/%.sv), $(sort $(wildcard $(RTL_DIR)/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ct_top.sdc
+export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/ct_top_shift.sdc
 
 # macro views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/ct_lane.lef
@@ -41,10 +42,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/keep_cells.tcl
-export DIE_AREA = 0 0 250.64 209.52
-export CORE_AREA = 0 0 250.64 209.52
+export DIE_AREA = 0 0 267.92 222.48
+export CORE_AREA = 0 0 267.92 222.48
 # lane origins on the 2.16 um grid, where rows (0.27) and M4 tracks (0.048) meet
-export LANE_X = 4.32
+export LANE_X = 12.96
+export LANE_Y = 4.32
 export LANE_PITCH = 43.2
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/ct_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
@@ -75,6 +77,11 @@ export FUNC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # global route
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ct_top/fastroute.tcl
+# FastRoute left the links to lanes 1 to 3 on M3 and M5 over the lanes, which
+# the lanes block, and never converged; CUGR assigns layers in 3D and puts
+# them on M7.
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ct_top/pre_global_route.tcl
 # Repair after global routing would start the hold repair that the tree
 # stage leaves out, so this pass routes the tree stage's result as it is.

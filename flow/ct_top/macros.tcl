@@ -1,5 +1,6 @@
-# The lanes stack from the south edge at LANE_PITCH, lane 3 lowest and lane 0
-# under the top strip, with side channels of LANE_X. Each 64-bit slice of the
+# The lanes stack at LANE_PITCH above a south channel of LANE_Y, lane 3 lowest
+# and lane 0 under the top strip, with side channels of LANE_X. The south
+# channel carries the routes to lane 3's ring and scan pins. Each 64-bit slice of the
 # read buffer is a facing pair flush with the north edge, centred on the link
 # columns of its bits. Pins of fakeregfile_128x64 are on its west edge in R0,
 # so bank 0 of each pair is mirrored (MY) to face bank 1.
@@ -11,6 +12,7 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set lane_x $::env(LANE_X)
 set lane_pitch $::env(LANE_PITCH)
+set lane_y $::env(LANE_Y)
 set channel 12.096
 
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -22,7 +24,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   if {$name eq ""} {
     utl::error FLW 2 "lane $lane not found"
   }
-  place_macro -macro_name $name -location [list $lane_x [expr {(3 - $lane) * $lane_pitch}]] -orientation R0
+  place_macro -macro_name $name -location [list $lane_x [expr {$lane_y + (3 - $lane) * $lane_pitch}]] -orientation R0
   lappend lanes $name
 }
 
@@ -30,14 +32,15 @@ set lane_width [ord::dbu_to_microns [[[$block findInst [lindex $lanes 0]] getMas
 set lane_height [ord::dbu_to_microns [[[$block findInst [lindex $lanes 0]] getMaster] getHeight]]
 
 # channels
-# Everything below the top of lane 0 that no lane covers is channel, for
-# buffers only. Soft blockages keep global placement out of it, and still let
+# Everything below the strip that no lane covers is channel, for buffers
+# only. Soft blockages keep global placement out of it, and still let
 # repair, port and clock buffers be legalized there.
-set strip_y [expr {3 * $lane_pitch + $lane_height}]
+set strip_y [expr {$lane_y + 3 * $lane_pitch + $lane_height}]
 create_blockage -region [list 0 0 $lane_x $strip_y] -soft
 create_blockage -region [list [expr {$lane_x + $lane_width}] 0 $die_width $strip_y] -soft
+create_blockage -region [list $lane_x 0 [expr {$lane_x + $lane_width}] $lane_y] -soft
 for {set lane 1} {$lane < 4} {incr lane} {
-  set bottom [expr {(3 - $lane) * $lane_pitch + $lane_height}]
+  set bottom [expr {$lane_y + (3 - $lane) * $lane_pitch + $lane_height}]
   create_blockage -region [list $lane_x $bottom [expr {$lane_x + $lane_width}] [expr {$bottom + $lane_pitch - $lane_height}]] -soft
 }
 set first_track [expr {int(($lane_width / $::link_track_pitch - ([link_track 0 255 read] + 8)) / 2)}]

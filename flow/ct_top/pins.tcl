@@ -7,6 +7,7 @@ set die_height [ord::dbu_to_microns [$die dy]]
 set ::pin_size {0.024 0.096}
 set lane_x $::env(LANE_X)
 set lane_pitch $::env(LANE_PITCH)
+set lane_bottom $::env(LANE_Y)
 set lane_master [[ord::get_db] findMaster ct_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
@@ -59,7 +60,7 @@ foreach name {cfg_clk cfg_rst_n rst_n clk_align clk_core} {
 
 # west and east edges, each lane's beamformer input and stream beside it
 for {set lane 0} {$lane < 4} {incr lane} {
-  set lane_y [expr {(3 - $lane) * $lane_pitch}]
+  set lane_y [expr {$lane_bottom + (3 - $lane) * $lane_pitch}]
   set names [concat bf_valid[$lane] bf_first[$lane] [lrange [bus bf_data 128] [expr {32 * $lane}] [expr {32 * $lane + 31}]]]
   set y [expr {$lane_y + ($lane_height - 33 * 0.960) / 2}]
   foreach name $names {

@@ -25,3 +25,4 @@ foreach inst [$block getInsts] {
 utl::info FLW 61 "lifted $lifted cells from the channels and lanes into the strip"
 
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/port_buffers.tcl

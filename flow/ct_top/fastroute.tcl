@@ -1,0 +1,6 @@
+# M7 carries the links to lanes 1 to 3 straight over the lanes, where it is
+# the only free layer, so it is derated less than the layers below.
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.1
+set_routing_layers -clock M2-M7
+set_routing_layers -signal M2-M7

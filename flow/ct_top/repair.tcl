@@ -1,0 +1,59 @@
+# One repair session after the tree: one mode and one corner loaded. With
+# both corners in one session the divided clocks took the slow latency up to
+# their gates at FF too, and hold repair chased misses that sign-off, one
+# corner a session, does not see. The shift SDC also cannot be read over the
+# functional one, since the axi_* inputs change clock between the modes.
+foreach name {REPAIR_INPUT REPAIR_OUTPUT REPAIR_MODE REPAIR_KIND CORNERS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+if {[llength $::env(CORNERS)] != 1} {
+  error "repair runs at one corner, not $::env(CORNERS)"
+}
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+set sdc [dict get [list func $::env(FUNC_SDC_FILE) shift $::env(SCAN_SDC_FILE)] $::env(REPAIR_MODE)]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+proc report_state {stage} {
+  puts "$::env(REPAIR_MODE) $::env(CORNERS) $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+report_state before
+
+# the tree's port and delay buffers stay as built
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(port|delay)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+switch $::env(REPAIR_KIND) {
+  hold {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+  }
+  setup {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  default {
+    error "unknown repair $::env(REPAIR_KIND)"
+  }
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_state after
+write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)
