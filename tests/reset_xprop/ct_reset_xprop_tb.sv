@@ -3,6 +3,8 @@
 module ct_reset_xprop_tb;
 
   localparam int RESET_CYCLES = 64;
+  localparam int CFG_RESET_CYCLES = 8;
+  localparam int RESET_CHECK_CYCLES = 16;
   localparam int CHECK_CYCLES = 400;
 
   logic          clk_core = 1'b0;
@@ -93,11 +95,13 @@ module ct_reset_xprop_tb;
     .ring_out_valid (ring_out_valid)
   );
 
-  // the control outputs: valids, readies and last marks
-  logic [17:0] control;
+  // The control outputs are the valids, readies and last marks. scan_out is left out,
+  // because on a netlist it carries the last flop of a chain, often an unreset data register.
+  logic [16:0] control;
+  logic [7:0]  lane_resets;
 
   assign control = {axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready,
-                    mac_tvalid, mac_tlast, ring_out_valid, scan_out[0]};
+                    mac_tvalid, mac_tlast, ring_out_valid};
 
   task automatic check(input string phase, input int cycles);
     int unknown;
@@ -116,24 +120,35 @@ module ct_reset_xprop_tb;
     end
   endtask
 
-  // both resets from power-up at their minimum length, with the alignment pulse inside
+  // cfg_rst_n at its minimum length
+  initial begin
+    repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
+    #2.5 cfg_rst_n = 1'b1;
+  end
+
+  // rst_n at its minimum length, with the alignment pulse in its middle
   initial begin
     if ($test$plusargs("skip_reset")) begin
       rst_n = 1'b1;
       cfg_rst_n = 1'b1;
     end
-    repeat (RESET_CYCLES / 2) @(posedge clk_core);
+    repeat (RESET_CYCLES / 2 - 1) @(posedge clk_core);
     #0.25 clk_align = 1'b1;
     @(posedge clk_core);
     #0.25 clk_align = 1'b0;
-    repeat (RESET_CYCLES / 2) @(posedge clk_core);
-    if (!$test$plusargs("skip_reset"))
-      check("in reset", 16);
-    #0.25;
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    repeat (8) @(posedge clk_core);
+    repeat (RESET_CYCLES / 2 - RESET_CHECK_CYCLES) @(posedge clk_core);
+    check("in reset", RESET_CHECK_CYCLES);
+    @(posedge clk_core);
+    #0.25 rst_n = 1'b1;
     check("after reset", CHECK_CYCLES);
+
+    // a core that never left reset would pass the check trivially
+    lane_resets = {dut.u_lane3.rst_n, dut.u_lane2.rst_n, dut.u_lane1.rst_n, dut.u_lane0.rst_n,
+                   dut.u_lane3.cfg_rst_n, dut.u_lane2.cfg_rst_n, dut.u_lane1.cfg_rst_n, dut.u_lane0.cfg_rst_n};
+    if (lane_resets !== 8'hFF) begin
+      $display("RESET XPROP FAIL: lane reset pins %b after %0d cycles", lane_resets, CHECK_CYCLES);
+      $finish;
+    end
     $display("RESET XPROP PASS: no control output unknown in %0d cycles after reset", CHECK_CYCLES);
     $finish;
   end
