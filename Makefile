@@ -8,6 +8,8 @@ CI_OUT := build/ci
 
 -include mk/flow.mk
 -include mk/model.mk
+-include mk/hier_clock.mk
+-include mk/handoff.mk
 
 LANE_PLACED = build/ct_lane/results/asap7/ct_lane/base/3_place.odb
 
@@ -24,6 +26,8 @@ help:
 	@echo "make reset-xprop    four-state reset simulation: no control output unknown after reset"
 	@echo "make model          the Murphi protocol models (outside CI)"
 	@echo "make lane-place     ct_lane through placement (see mk/flow.mk for the other stages)"
+	@echo "make handoff        the hand-off views of both levels in build/handoff"
+	@echo "make signoff        every level from clean to GDS, sign-off and the own checks (hours, not in ci)"
 
 lock:
 	$(SIGNOFF) lock
