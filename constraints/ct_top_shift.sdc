@@ -14,11 +14,14 @@ create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 1 
   [get_pins u_clk_div/u_half_gate/u_gate/GCLK]
 
 # The lanes' views carry their divided outputs as clk_core arcs, so the
-# returned trees need clocks of their own at the lane pins.
+# returned trees need clocks of their own at the lane pins. The views also
+# hold a falling-edge arc to each output, written against the functional
+# clock's 500 ps fall (-474 ps at FF). A -divide_by 1 clock took its early
+# latency from that arc and missed hold by 277 ps, so the edges are named.
 foreach lane $lanes {
-  create_generated_clock -name lane${lane}_clk_half -source [get_ports clk_core] -divide_by 1 \
+  create_generated_clock -name lane${lane}_clk_half -source [get_ports clk_core] -edges {1 2 3} \
     [get_pins u_lane$lane/clk_half_o]
-  create_generated_clock -name lane${lane}_clk_qtr -source [get_ports clk_core] -divide_by 1 \
+  create_generated_clock -name lane${lane}_clk_qtr -source [get_ports clk_core] -edges {1 2 3} \
     [get_pins u_lane$lane/clk_qtr_o]
 }
 

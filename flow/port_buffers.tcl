@@ -62,10 +62,11 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 91 "added $added port buffers"
 
 # Global placement keeps port buffers out of the soft-blocked side channels
-# of the top, so pull every port buffer to its port and let the detailed
-# placer legalize it there.
+# of the top, so there every port buffer is pulled to its port and the
+# detailed placer legalizes it beside it. In the lane the placer's own spot
+# stands, since a register there would drive the whole wire to the buffer.
 set moved 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$::env(PORT_BUFFERS_AT_PORTS) ? [$block getBTerms] : {}}] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue

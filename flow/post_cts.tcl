@@ -47,12 +47,21 @@ proc driver_location {net} {
   return {}
 }
 
-# macro clock pins on the nearest leaf of the register tree
+# Each macro's clock pins get a leaf buffer of their own, fed from the
+# parent of the nearest register leaf, so that they arrive with the leaves.
+# Hung on a register leaf, a macro's two clock pins pushed the flops of that
+# leaf to 72 ps of slew at TT.
 set leaves [tree_leaves $root_net]
+set macro_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set macro_pins [dict create]
 foreach entry $::cts_macro_pins {
   lassign $entry inst_name pin
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  set box [$iterm getBBox]
+  dict lappend macro_pins $inst_name $pin
+}
+set added 0
+dict for {inst_name pins} $macro_pins {
+  set macro [$block findInst $inst_name]
+  set box [[$macro findITerm [lindex $pins 0]] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
@@ -64,8 +73,23 @@ foreach entry $::cts_macro_pins {
       set best $distance
     }
   }
-  $iterm connect $nearest
-  utl::info FLW 52 "$inst_name/$pin on [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um from its driver"
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_master clock_macro_$added]
+  set output [odb::dbNet_create $block clock_macro_${added}_net]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $output
+  }
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 52 "$inst_name clock pins on clock_macro_$added, fed from [$parent getName], [format %.1f [ord::dbu_to_microns $best]] um from [$nearest getName]"
+  incr added
 }
 
 # timing with the built tree
@@ -213,7 +237,7 @@ estimate_parasitics -placement
 
 # keep the port and delay buffers through repair
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(port|delay)_} [$inst getName]]} {
+  if {[regexp {^clock_(port|delay|macro)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -52,6 +52,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ct_lane/post_global_place.tcl
+export PORT_BUFFERS_AT_PORTS = 0
 export SCAN_CHAINS = clk_core:0 clk_half_i:1 clk_qtr_i:2 cfg_clk:3
 export SCAN_CFG_ROOT = cfg_clk
 

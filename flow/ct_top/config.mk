@@ -63,6 +63,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ct_top/strip_cells.tcl
+export PORT_BUFFERS_AT_PORTS = 1
 export SCAN_CHAINS = clk_core:0 clk_half:1,2 cfg_clk:3
 export SCAN_CFG_ROOT = cfg_clk
 export SCAN_ASYNC_PORTS = rst_n cfg_rst_n

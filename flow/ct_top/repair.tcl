@@ -12,6 +12,7 @@ if {[llength $::env(CORNERS)] != 1} {
   error "repair runs at one corner, not $::env(CORNERS)"
 }
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -20,6 +21,13 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 set sdc [dict get [list func $::env(FUNC_SDC_FILE) shift $::env(SCAN_SDC_FILE)] $::env(REPAIR_MODE)]
 read_sdc $sdc
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
+# shift the top's clk_half started at its gate with no latency, 250 ps early,
+# and hold repair chased 1,353 false misses. test_mode drives only those SE
+# pins, so its case analysis is taken off for the repair.
+if {$::env(REPAIR_MODE) eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
