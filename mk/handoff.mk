@@ -118,6 +118,17 @@ handoff-top: $(TOP_FINAL_VIEW_FILES) $(HANDOFF_TOP_REPORT)
 	$(call handoff_sdc,ct_top,$(TOP_FINAL_ORFS),$(TOP_FINAL))
 	cat $(HANDOFF)/ct_top/MANIFEST
 
+# floorplan, utilization, SLVT share and scan targets of both routed levels
+# (scripts/check_floorplan.tcl, which leaves filler and decap cells out)
+.PHONY: final-checks
+final-checks:
+	status=0; \
+	$(LANE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=$(LANE_FINAL).odb run || status=1; \
+	$(TOP_FINAL_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	  CHECK_ODB=$(TOP_FINAL).odb run || status=1; \
+	exit $$status
+
 # four-state reset simulation on both levels' final netlists
 .PHONY: reset-xprop-final
 reset-xprop-final:
@@ -128,8 +139,8 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS_DIR = $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = clean lane-final lane-final-views top-synth top-floorplan top-place top-final \
-  signoff-ct_lane signoff-ct_top lane-clock-report flat-timing hier-clock-report scan-flush \
-  reset-xprop handoff
+  signoff-ct_lane signoff-ct_top final-checks lane-clock-report flat-timing hier-clock-report \
+  scan-flush reset-xprop handoff
 
 # the placed views' rule would rebuild any LANE_VIEWS from the placed lane, so
 # the final views are marked never to be remade in these runs
@@ -163,6 +174,7 @@ signoff:
 	  -D lane_work=$(patsubst $(CURDIR)/%,%,$(LANE_WORK)) --out $(SIGNOFF_OUT)/ct_lane $(SIGNOFF_FLAGS))
 	$(call signoff_step,signoff-ct_top,$(SIGNOFF) run signoff/ct_top.toml -j $(JOBS) \
 	  -D lane_views=$(patsubst $(CURDIR)/%,%,$(LANE_FINAL_VIEWS)) --out $(SIGNOFF_OUT)/ct_top $(SIGNOFF_FLAGS))
+	$(call signoff_step,final-checks,$(MAKE) $(ON_FINAL_VIEWS) final-checks)
 	$(call signoff_step,lane-clock-report,$(MAKE) $(ON_FINAL_VIEWS) lane-clock-report)
 	$(call signoff_step,flat-timing,$(MAKE) $(ON_FINAL_VIEWS) flat-timing)
 	$(call signoff_step,hier-clock-report,$(MAKE) $(ON_FINAL_VIEWS) hier-clock-report)

@@ -23,8 +23,11 @@ set used 0.0
 set slvt 0
 set cells 0
 set macros {}
+# filler cells are left out, so that a routed database reads as its placement
+set fillers [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : {}}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getName] in $fillers} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
