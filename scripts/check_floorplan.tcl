@@ -74,16 +74,18 @@ set row [lsort -integer -index 0 [lmap macro $macros {
 set orientations [lmap entry $row {lindex $entry 1}]
 figure macro_orientations [join $orientations ,] [expr {$orientations eq $expected ? "ok" : "miss: [join $expected ,]"}]
 set edge $::env(CHECK_MACRO_EDGE)
+# the gap that the floorplan leaves, to within one 0.048 um track step
+set edge_gap [expr {[info exists ::env(CHECK_MACRO_EDGE_GAP)] ? $::env(CHECK_MACRO_EDGE_GAP) : 0}]
 set off_edge 0
 foreach macro $macros {
   if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} continue
   set box [$macro getBBox]
   set gap [expr {$edge eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
-  if {[microns $gap] > 0.1} {
+  if {abs([microns $gap] - $edge_gap) > 0.1} {
     incr off_edge
   }
 }
-figure macros_off_${edge}_edge $off_edge [expr {$off_edge == 0 ? "ok" : "miss: all flush"}]
+figure macros_off_${edge}_edge $off_edge [expr {$off_edge == 0 ? "ok" : "miss: all $edge_gap um from the edge"}]
 
 # channels between stacked blocks
 if {[info exists ::env(CHECK_MAX_CHANNEL)]} {

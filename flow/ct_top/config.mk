@@ -52,6 +52,7 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/ct_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ct_top/macros.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
+export MACRO_NORTH_GAP = 1.08
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
@@ -94,6 +95,7 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/ct_top/final_report.tcl
 # floorplan and scan targets held by scripts/check_floorplan.tcl
 export CHECK_MACRO_ORIENTATIONS = MY R0 MY R0 MY R0 MY R0
 export CHECK_MACRO_EDGE = north
+export CHECK_MACRO_EDGE_GAP = $(MACRO_NORTH_GAP)
 export CHECK_MAX_CHANNEL = 10
 export CHECK_PIN_SIDES = axi_* north clk_* north cfg_clk north cfg_rst_n north \
   rst_n north bf_* west mac_* east ring_* south scan_* south test_mode south

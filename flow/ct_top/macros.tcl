@@ -1,7 +1,7 @@
 # The lanes stack at LANE_PITCH above a south channel of LANE_Y, lane 3 lowest
 # and lane 0 under the top strip, with side channels of LANE_X. The south
 # channel carries the routes to lane 3's ring and scan pins. Each 64-bit slice of the
-# read buffer is a facing pair flush with the north edge, centred on the link
+# read buffer is a facing pair along the north edge, centred on the link
 # columns of its bits. Pins of fakeregfile_128x64 are on its west edge in R0,
 # so bank 0 of each pair is mirrored (MY) to face bank 1.
 source $::env(PROJECT_ROOT)/flow/link_columns.tcl
@@ -54,7 +54,11 @@ if {[llength $banks] != 8} {
 }
 set macro_width [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getHeight]]
-set y [expr {floor(($die_height - $macro_height) / 0.048) * 0.048}]
+# The banks stand MACRO_NORTH_GAP below the north edge. Flush with it, their
+# own M5 straps reached the edge under the axi_* pins, and the router left
+# 97 shorts and spacing markers there after 30 rounds (top-route-3). The gap
+# lies in the banks' 1 um halo, so it holds no rows and no straps.
+set y [expr {floor(($die_height - $macro_height - $::env(MACRO_NORTH_GAP)) / 0.048) * 0.048}]
 
 # names sort bank-major, so slice s holds entries s and s + 4
 for {set slice 0} {$slice < 4} {incr slice} {
