@@ -1,18 +1,4 @@
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-
-# global_connect skips dont_touch cells, so release the kept clock gates for it
-set kept [lmap inst [[ord::get_db_block] getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  set inst
-}]
-foreach inst $kept {
-  $inst setDoNotTouch 0
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
+source $::env(PROJECT_ROOT)/flow/supply_connect.tcl
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -90,6 +90,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ct_top/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/supply_connect.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/ct_top/final_report.tcl
 
 # floorplan and scan targets held by scripts/check_floorplan.tcl

@@ -19,6 +19,7 @@ switch $::env(LANE_ABSTRACT_STEP) {
     # DEF does not carry the routing layers and their adjustments, which the
     # floorplan stage set. Without them global routing used M8 to Pad.
     source $::env(FASTROUTE_TCL)
+    source $::env(PROJECT_ROOT)/flow/supply_connect.tcl
     write_db $stem.odb
     file delete $stem.def
   }
