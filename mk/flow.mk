@@ -110,16 +110,17 @@ ci-top: ci-flow
 PLACED_TIMING = $(CURDIR)/build/placed_timing
 TIMING_CORNERS = slow fast
 
+# $(4): the database stage, $(5): the report folder, $(6): extra settings
 define placed_timing
-mkdir -p $(PLACED_TIMING)
+mkdir -p $(or $(5),$(PLACED_TIMING))
 for mode in func shift; do \
   sdc=$(CURDIR)/constraints/$(1)$$([ $$mode = shift ] && echo _shift).sdc; \
   for corner in $(TIMING_CORNERS); do \
-    report=$(PLACED_TIMING)/$(1)_$${mode}_$$corner.rpt; \
+    report=$(or $(5),$(PLACED_TIMING))/$(1)_$${mode}_$$corner.rpt; \
     rm -f $$report; \
     $(2) RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl \
-      RUN_LOG_NAME_STEM=placed_timing_$${mode}_$$corner TIMING_ODB=$(3)/3_place.odb \
-      TIMING_SDC=$$sdc TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$$report run || exit 1; \
+      RUN_LOG_NAME_STEM=$(or $(4),3_place)_timing_$${mode}_$$corner TIMING_ODB=$(3)/$(or $(4),3_place).odb \
+      TIMING_SDC=$$sdc TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$$report $(6) run || exit 1; \
     grep -q '^design' $$report && grep -q '^summary' $$report && grep -q '^setup paths of clk_core' $$report && \
       grep -q '^Startpoint' $$report || { echo "FAIL sections missing in $$report"; exit 1; }; \
   done; \
@@ -134,6 +135,17 @@ placed-timing-lane:
 
 placed-timing-top:
 	$(call placed_timing,ct_top,$(TOP_ORFS),$(TOP_RESULTS))
+
+# final timing of both routed levels from their extracted SPEF, each mode and
+# corner in a session of its own: the flow's 6_corners.rpt loads both corners
+# in one session, where the top's divided clocks take the slow corner's
+# latency up to their divider at the fast corner too
+FINAL_TIMING = $(CURDIR)/build/final_timing
+
+.PHONY: final-timing
+final-timing:
+	$(call placed_timing,ct_lane,$(LANE_ORFS),$(LANE_RESULTS),6_final,$(FINAL_TIMING),TIMING_SPEF=$(LANE_RESULTS)/6_final.spef SIGNOFF_ROLE=$$corner)
+	$(call placed_timing,ct_top,$(TOP_ORFS),$(TOP_RESULTS),6_final,$(FINAL_TIMING),TIMING_SPEF=$(TOP_RESULTS)/6_final.spef SIGNOFF_ROLE=$$corner)
 
 # placed layout pictures for runs/, drawn by KLayout from each level's DEF
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -177,6 +189,11 @@ lane-signoff:
 .PHONY: lane-final-image
 lane-final-image:
 	klayout -zz -r scripts/routed_image.py -rd gds=$(LANE_RESULTS)/6_final.gds -rd image=runs/ct_lane_final.png
+
+# routed top picture for runs/, the lanes' metal from the merged GDS, M1 to M7
+.PHONY: top-final-image
+top-final-image:
+	klayout -zz -r scripts/routed_image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd image=runs/ct_top_final.png
 
 # back end of the placed top: clock tree, global route, detailed route and
 # fill, final report and GDS. The top runs on whatever lane views LANE_VIEWS

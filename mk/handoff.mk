@@ -139,7 +139,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_STEPS_DIR = $(SIGNOFF_OUT)/steps
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = clean lane-final lane-final-views top-synth top-floorplan top-place top-final \
-  signoff-ct_lane signoff-ct_top final-checks lane-clock-report flat-timing hier-clock-report \
+  signoff-ct_lane signoff-ct_top final-checks final-timing lane-clock-report flat-timing hier-clock-report \
   scan-flush reset-xprop handoff
 
 # the placed views' rule would rebuild any LANE_VIEWS from the placed lane, so
@@ -175,6 +175,7 @@ signoff:
 	$(call signoff_step,signoff-ct_top,$(SIGNOFF) run signoff/ct_top.toml -j $(JOBS) \
 	  -D lane_views=$(patsubst $(CURDIR)/%,%,$(LANE_FINAL_VIEWS)) --out $(SIGNOFF_OUT)/ct_top $(SIGNOFF_FLAGS))
 	$(call signoff_step,final-checks,$(MAKE) $(ON_FINAL_VIEWS) final-checks)
+	$(call signoff_step,final-timing,$(MAKE) $(ON_FINAL_VIEWS) final-timing)
 	$(call signoff_step,lane-clock-report,$(MAKE) $(ON_FINAL_VIEWS) lane-clock-report)
 	$(call signoff_step,flat-timing,$(MAKE) $(ON_FINAL_VIEWS) flat-timing)
 	$(call signoff_step,hier-clock-report,$(MAKE) $(ON_FINAL_VIEWS) hier-clock-report)

@@ -19,6 +19,16 @@ puts "floorplan: $::env(DESIGN_NAME) on [file tail $::env(CHECK_ODB)]"
 # utilization
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+# A database read back from DEF takes its core from the rows, which the top
+# removes at the die edge and around macros, so the edges of the configured
+# core are used where it is set.
+if {[info exists ::env(CORE_AREA)] && [llength $::env(CORE_AREA)] == 4} {
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+} else {
+  lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
+    core_x0 core_y0 core_x1 core_y1
+}
 set used 0.0
 set slvt 0
 set cells 0
@@ -80,8 +90,8 @@ set off_edge 0
 foreach macro $macros {
   if {[[$macro getMaster] getName] ne "fakeregfile_128x64"} continue
   set box [$macro getBBox]
-  set gap [expr {$edge eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
-  if {abs([microns $gap] - $edge_gap) > 0.1} {
+  set gap [expr {$edge eq "south" ? [microns [$box yMin]] - $core_y0 : $core_y1 - [microns [$box yMax]]}]
+  if {abs($gap - $edge_gap) > 0.1} {
     incr off_edge
   }
 }
@@ -118,7 +128,8 @@ if {[llength $lanes]} {
   set channel_logic {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst getPlacementStatus] eq "NONE" || [$master getName] eq "ct_lane"} continue
+    if {[$inst getPlacementStatus] eq "NONE" || [$master getName] eq "ct_lane" ||
+        [$master getName] in $fillers} continue
     set box [$inst getBBox]
     if {[$box yMin] >= $strip_y} {
       set strip_used [expr {$strip_used + [microns [$master getWidth]] * [microns [$master getHeight]]}]

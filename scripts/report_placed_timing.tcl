@@ -1,5 +1,10 @@
+# With TIMING_SPEF the routed database is timed instead: propagated clocks
+# and the extracted parasitics, one corner a session.
+set extracted [expr {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""}]
+set kind [expr {$extracted ? "final" : "placed"}]
+
 proc fail {message} {
-  puts "FAIL placed timing: $message"
+  puts "FAIL $::kind timing: $message"
   exit 1
 }
 
@@ -13,7 +18,8 @@ set libraries_key "[string toupper $corner]_LIB_FILES"
 if {![info exists ::env($libraries_key)]} {
   fail "no $libraries_key for corner $corner"
 }
-foreach file [list $::env(TIMING_ODB) $::env(TIMING_SDC) {*}$::env($libraries_key)] {
+foreach file [list $::env(TIMING_ODB) $::env(TIMING_SDC) {*}$::env($libraries_key) \
+    {*}[expr {$extracted ? $::env(TIMING_SPEF) : {}}]] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -24,12 +30,17 @@ foreach library $::env($libraries_key) {
   read_liberty $library
 }
 read_db $::env(TIMING_ODB)
-set ::clock_tree_built 0
+set ::clock_tree_built $extracted
 read_sdc $::env(TIMING_SDC)
 
-# wire parasitics from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$extracted} {
+  read_spef $::env(TIMING_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  # wire parasitics from the placement
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Clocks are grouped as in the limits, so that the top's lane clocks
 # (lane0_clk_half and so on) count with its own clk_half.
@@ -102,9 +113,13 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 
 set report [open $::env(TIMING_REPORT) w]
 set design [$block getName]
-puts $report "placed timing of $design, mode $::env(TIMING_MODE), corner $corner"
+puts $report "$kind timing of $design, mode $::env(TIMING_MODE), corner $corner"
 puts $report "database [file tail $::env(TIMING_ODB)], constraints [file tail $::env(TIMING_SDC)]"
-puts $report "ideal clocks, parasitics estimated from placement, times in ps"
+if {$extracted} {
+  puts $report "propagated clocks, parasitics [file tail $::env(TIMING_SPEF)], times in ps"
+} else {
+  puts $report "ideal clocks, parasitics estimated from placement, times in ps"
+}
 puts $report ""
 puts $report "design"
 puts $report [format "standard cells %d, cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" \
@@ -166,4 +181,10 @@ foreach path_group $clock_names {
     -fields {fanout cap slew} -digits 1 >> $::env(TIMING_REPORT)
 }
 
-puts "PASS placed timing of $design, $::env(TIMING_MODE) $corner: $::env(TIMING_REPORT)"
+# worst hold path of every clock
+foreach path_group $clock_names {
+  report_checks -path_delay min -path_group $path_group -group_path_count 1 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 >> $::env(TIMING_REPORT)
+}
+
+puts "PASS $kind timing of $design, $::env(TIMING_MODE) $corner: $::env(TIMING_REPORT)"

@@ -19,7 +19,8 @@ view.clear_layers()
 layout = view.cellview(0).layout()
 
 # signal and supply metal of the platform's layer map, lower layers first
-styles = [(19, 0x9090a0), (20, 0x4a7fc8), (30, 0x40a060), (40, 0xd0a020), (50, 0xd05030), (60, 0x8040b0)]
+styles = [(19, 0x9090a0), (20, 0x4a7fc8), (30, 0x40a060), (40, 0xd0a020), (50, 0xd05030), (60, 0x8040b0),
+          (70, 0x30b0b0)]
 found = 0
 for number, color in styles:
     index = layout.find_layer(number, 0)
