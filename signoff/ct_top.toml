@@ -37,3 +37,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops after floorplan and stitches the chains after global placement"
+
+# crossings between cfg_clk and clk_core and from the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.settings_ack", "u_top_regs.settings_req", "u_wr_arbiter.path_idle"]
+reason = "the request and acknowledge of the settings handshake and the memory path's idle status, each bit into its own ct_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_rst_sync.stage"]
+reason = "the asynchronous chip reset, which reaches only its two-stage synchronizer; the core and the lanes take their resets from the synchronized copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_ctrl.u_cfg_rst_sync.stage"]
+reason = "the asynchronous configuration reset, which reaches only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.hold"]
+to = ["u_top_regs.base", "u_top_regs.blocks", "u_top_regs.stride"]
+reason = "the holding register of the top's settings, stable while the settings request is high, captured into the core copies on the synchronized request"
+
+# fixed fields of the AXI port (interface, AXI memory port)
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_arlen", "axi_arsize", "axi_arburst",
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast"]
+reason = "reads are INCR bursts of eight 32-byte beats from 256-byte-aligned rows and writes single 32-byte beats at 32-byte-aligned addresses, with every strobe set and wlast high, so these fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp", "axi_rresp", "axi_rlast"]
+reason = "the responses are not acted on (an error counts like OKAY), and the read sequencer counts the eight beats of a burst itself and compares rlast with its count in an assertion, which synthesis leaves out"
