@@ -548,35 +548,44 @@ Floorplan
 
 The die is a rectangle of about 1.2:1 (width to height). The top strip runs along the north
 edge and holds the top's logic and its eight macros. The four lanes are stacked below it,
-lane 0 directly under the strip and lane 3 at the south edge, with plain channels of
-6.21 um between them and side channels of 4.32 um on the west and east edges. The lanes
-stand at a pitch of 43.2 um (20 rows of the 2.16 um grid that the top's rows and M4 tracks
-share). The channels hold no flops and no logic. Soft placement blockages keep the global
-placer out of them, so that only the top's port buffers, the repeaters of the top's wires
-over the lanes and of the ring, and clock repeaters are placed there, and the flow's
-floorplan check fails on any other cell found in a channel.
+lane 0 directly under the strip and lane 3 lowest, at a pitch of 43.2 um (20 steps of the
+2.16 um grid that the top's rows and M4 tracks share). Plain channels of 4.86 um separate
+the lanes, a channel of 4.32 um lies under lane 3, and side channels of 12.96 um lie on the
+west and east edges. The channels hold no flops and no logic. Soft placement blockages keep
+the global placer out of them, so that only the top's port buffers, the repeaters of the
+top's wires over the lanes and of the ring, and clock repeaters are placed there, and the
+flow's floorplan check fails on any other cell found in a channel.
 
 The lane's size follows from its area at 56% utilization. Utilization is the area of the
-standard cells, taps and macros over the lane's core area, as OpenROAD reports it. The core
-is inset from the lane's outline by 0.54 um at the sides and 0.27 um at top and bottom. The
-width is kept at the plan's 242.0 um, and the height is set from the measured area in whole
-rows of 0.27 um. The first placed lane (35.64 um, 130 rows) measured 58.5%, and 135 rows
-(36.99 um) give 56.3%, the nearest to 56% that stays above it. The die then follows from
-the four lanes, the channels and a strip tall enough for the top's logic at about 60%.
+standard cells, taps and macros over the lane's core area, before fill. The core is inset
+from the lane's outline by 0.54 um at the sides and 0.27 um at top and bottom. The width
+is kept at the plan's 242.0 um, and the height is set in whole rows of 0.27 um so that
+both the placed and the routed lane stay within 2 points of 56%. The first height, set
+from the placed area, gave 56.3% placed but 59.5% once hold repair had added 2,180
+buffers. At RTL freeze the height was set again from the routed area of 5,225 um², to 142
+rows. The lane of the second full pass (lane-route-7) measures 54.3% placed and 58.3%
+routed, 0.3 point over the band, which stays open.
+
+The channel under lane 3 exists because that lane's ring, scan and test pins lie on its
+south edge, where the top had no room to reach them. The die's width follows from its
+height at 1.2:1, and the strip is as tall as the lanes and channels leave. With side
+channels of 6.48 um and a strip of 41.6 um, the top's global route overflowed on M3 and M4
+across the strip (11,865 tracks). The wider die leaves a 50.2 um strip and cut that to
+1,679.
 
 ===============================  =========================  ===========================
 figure                           first placement             as set in the flow
 ===============================  =========================  ===========================
-lane outline                     242.0 x 35.64 um            242.0 x 36.99 um
-lane utilization                 58.5%                       56.3%
-die                              250.64 x 203.04 um (1.23)   250.64 x 209.52 um (1.196)
-channels between lanes           5.4 um                      6.21 um
-top strip height                 38.88 um                    42.93 um
-top strip utilization            not measured                61.8%
-top logic cells in channels      12,713                      0 (680 buffers)
+lane outline                     242.0 x 35.64 um            242.0 x 38.34 um
+lane utilization                 58.5%                       54.3% placed, 58.3% routed
+die                              250.64 x 203.04 um (1.23)   267.92 x 222.48 um (1.204)
+channels between lanes           5.4 um                      4.86 um
+channel under lane 3             none                        4.32 um
+side channels                    4.32 um                     12.96 um
+top strip height                 38.88 um                    50.22 um
+top strip utilization            not measured                49.2% placed, 51.3% routed
+top logic cells in channels      12,713                      0 (1,092 buffers placed, 1,342 routed)
 ===============================  =========================  ===========================
-
-The height is set again at RTL freeze from the measured cell area.
 
 Inside a lane the data flows from west to east. The ``bf_*`` pins and the four stage-1
 macros sit at the west end, the macros flush with the south edge in two facing pairs with
@@ -592,24 +601,26 @@ The pins and their density are as follows.
 ===============================================  ==========  =====  ======================
 pins                                             edge        count  spacing
 ===============================================  ==========  =====  ======================
-top ``axi_*``, clocks, resets, ``clk_align``     north       663    0.38 um over 250 um,
-                                                                    8 M5 tracks
-top ``mac_*``                                    east        588    0.29 um, 147 beside
-                                                                    each lane, 6 M4 tracks
+top ``axi_*``, clocks, resets, ``clk_align``     north       663    0.41 um over 240 um,
+                                                                    8 and 9 M5 tracks
+top ``mac_*``                                    east        588    0.24 um, 147 beside
+                                                                    each lane, 5 M4 tracks
 top ``bf_*``                                     west        136    34 beside each lane
 top ``ring_*``, scan and test                    south       60
-lane link pins                                   lane north  528    0.38 um over 207 um,
-                                                                    8 M5 tracks
+lane link pins                                   lane north  528    0.41 um over 218 um,
+                                                                    8 and 9 M5 tracks
 ===============================================  ==========  =====  ======================
 
-The link pins of each lane lie on M5 along its north edge in bit order, in a column of 16
+The link pins of each lane lie on M5 along its north edge in bit order, in a column of 17
 M5 tracks per bit with the write bit on track 0 and the read bit on track 8. The ``axi_*``
 pins follow the same order. Bit i of the AXI data, of the read buffer and of all eight
 links stays in one column. The top's eight macros stand in four pairs, one pair per 64-bit
-slice, at the x position of that slice's pins. The top routes to lanes 1 to 3 over the
-lanes on M7, which the lanes do not use. Over lane 0 that is 1,584 link wires in 207 um,
-about half of the 3,230 M7 tracks there before the power straps (an estimate of a
-congestion risk, to be seen in the top's global route).
+slice, at the x position of that slice's pins, 1.08 um below the north edge, so that the
+router can reach the ``axi_*`` pins above them. The top routes to lanes 1 to 3 over the
+lanes on M7, which the lanes do not use. Over lane 0 that is 1,584 link wires in 218 um,
+about half of the 3,400 M7 tracks there before the power straps. The global router must
+assign those wires to M7 itself: FastRoute left them on M3 and M5, which the lanes block,
+so the top is routed globally with CUGR.
 
 The lane grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the macros, whose
 supply pins are on M4. Its supply pins are its M6 straps. The top grid adds M7 straps over

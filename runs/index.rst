@@ -29,6 +29,20 @@ top-cts-1       ct_top  4_cts         +24.8   0          -77.3  n/a      n/a   4
 top-route-1     ct_top  5_1 (failed)  n/a     n/a        n/a    23,019   n/a   4,680.3     33,758  81.4%
 lane-cts-2      ct_lane 4_cts         +54.9   0          +6.6   n/a      n/a   n/a         27,100  n/a
 lane-route-2    ct_lane 6_final       +11.6   0          +5.6   0        0     4,100.1     29,029  59.5%
+top-place-5     ct_top  3_place       n/a     n/a        n/a    n/a      n/a   n/a         n/a     n/a
+top-place-6     ct_top  3_place       n/a     n/a        n/a    n/a      n/a   n/a         n/a     n/a
+top-place-7     ct_top  3_place       n/a     n/a        n/a    n/a      n/a   n/a         n/a     n/a
+top-place-8     ct_top  3_place       n/a     n/a        n/a    n/a      n/a   n/a         n/a     73.6%
+lane-route-3    ct_lane 6_final       n/a     n/a        n/a    n/a      n/a   n/a         n/a     56.9%
+lane-route-4    ct_lane 6_final       +36.1   0          +3.3   n/a      n/a   n/a         n/a     n/a
+lane-route-5    ct_lane 6_final       +9.5    0          +5.1   n/a      1     n/a         n/a     n/a
+top-route-2     ct_top  5_1 (lost)    +133.2  0          +9.9   2,294    n/a   n/a         n/a     73.6%
+lane-route-6    ct_lane 6_final       +22.3   0          +6.3   0        0     4,129.1     27,570  58.2%
+top-place-9     ct_top  3_place       n/a     n/a        n/a    n/a      n/a   n/a         n/a     73.6%
+lane-route-7    ct_lane 6_final       +41.9   0          -0.6   0        0     4,133.8     27,627  58.3%
+top-route-3     ct_top  6_final       n/a     n/a        -71.8  2,192    33    n/a         n/a     n/a
+top-route-4     ct_top  6_final       -1288.7 -166,800   -65.5  2,511    0     4,688.6     30,618  74.4%
+top-route-5     ct_top  6_final       -499.0  -17,440    -69.1  2,235    0     4,658.8     30,216  74.3%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -51,6 +65,21 @@ top-cts-1       6c0e5c1, with the flow of its record uncommitted         top_rou
 top-route-1     6c0e5c1, likewise                                        top_route_1.rst
 lane-cts-2      6c0e5c1                                                  lane_route_1.rst
 lane-route-2    6c0e5c1                                                  lane_route_1.rst
+top-place-5     6c0e5c1, with the flow of its record uncommitted         top_floorplan_2.rst
+top-place-6     6c0e5c1, likewise                                        top_floorplan_2.rst
+top-place-7     6c0e5c1, likewise                                        top_floorplan_2.rst
+top-place-8     6c0e5c1, with the flow of 6521907                        top_floorplan_2.rst
+lane-route-3    6c0e5c1, with the flow of fac83dd                        full_pass_2.rst
+lane-route-4    6c0e5c1, with the flow of 6521907 uncommitted            full_pass_2.rst
+lane-route-5    6c0e5c1, with the flow of 6521907 uncommitted            full_pass_2.rst
+top-route-2     6c0e5c1, with the flow of ac67eaa uncommitted            full_pass_2.rst
+lane-route-6    6c0e5c1, with the flow of 09e5b12                        full_pass_2.rst
+top-place-9     6c0e5c1, with the flow of 09e5b12                        full_pass_2.rst
+lane-route-7    6c0e5c1, with the flow of 3f40c33                        full_pass_2.rst
+top-route-3     6c0e5c1, with the flow of 09e5b12                        full_pass_2.rst
+top-route-4     6c0e5c1, with the flow of 3f40c33, on lane-route-6       full_pass_2.rst
+top-route-5     6c0e5c1, with the flow of 3f40c33 and the supply fix     full_pass_2.rst
+                of c84c51d in its final stage
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -77,3 +106,13 @@ The lanes at the top are timed through their Liberty views. Flat timing
 across the hierarchy (``make flat-timing``) has been run on top-cts-1 with
 the lane of lane-route-1 at global route, in both modes. Its figures are in
 ``top_route_1.rst``.
+
+From lane-route-6 on, every level was built from an empty ``build/`` on one
+machine, and the routed rows give the figures of a whole ``signoff run``
+(setup at SS and hold at FF in mode func, TNS in ps, DRC as the router's
+violations). top-route-3 had no sign-off run: its hold is from ``make
+final-timing`` (mode func, FF) and its DRC is the router's 33 violations left
+after 64 rounds. The overflow of the top rows is CUGR's total wire overflow.
+The pictures ``ct_lane_final.png`` (lane-route-7) and ``ct_top_final.png``
+(top-route-5) are drawn from the final GDS by ``make lane-final-image`` and
+``make top-final-image``.

@@ -8,86 +8,122 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-![ct_top placed: the top strip with its eight read-buffer macros along the north edge, the four lanes below](runs/ct_top_place.png)
+![ct_top routed (top-route-5): the top strip with its eight read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7](runs/ct_top_final.png)
 
-![ct_lane routed](runs/ct_lane_final.png)
+![ct_lane routed (lane-route-7)](runs/ct_lane_final.png)
 
 The specification, interface, integration notes and design review are in doc/. The runs
 that decided something are recorded in runs/.
 
 ## Status
 
-Not signed off. The RTL is complete at full size and passes its testbench in every run.
+Not signed off. Both levels are built from a clean checkout to a routed database and a GDS
+and have had a whole `signoff run` in both modes; neither passes. The figures below are
+from lane-route-7 and top-route-5, built with the flow of commit 3f40c33 (top-route-5's
+final stage run again with the supply fix of c84c51d), with the RTL of 6c0e5c1. The own
+checks of commit 75b11b5 and the sign-off configuration of 13a3d1c were run on them.
+
 The RTL is frozen at commit 6c0e5c1 (its last change): coverage is 100% of lines and
-branches in both configurations, the mutants pass their bars at both levels, and each
-survivor is answered below. From here an RTL change needs a reason from a report, a review
-or a failing test.
-The lane has been taken to GDS and through a whole `signoff run`, which it fails only on
-clock-pin slew at the typical corner, three ports without a buffer and the run record. The
-top has its clock tree on the lane's views, but its global route does not converge
-(overflow 23,019 after 10 rounds, nearly all vertical over the lanes, where M7 is the only
-free vertical layer), so it has no routed database or GDS yet.
+branches at both levels, the mutants pass their bars at both levels, and coverage and
+mutants run in CI. From here an RTL change needs a reason from a report, a review or a
+failing test. No run of this pass called for one.
 
 | item | state |
 |---|---|
 | specification, interface, integration notes, design review (doc/) | written |
 | Murphi models of the memory path (`make model`, outside CI) | pass, four fault variants fail as they must |
-| RTL of both levels at full size | complete |
+| RTL of both levels at full size | complete, frozen at 6c0e5c1 |
 | testbench `ct_top_tb`, seven runs (`make bench`) | pass at both levels |
-| mutants (`make mutants`) | bars met at both levels, survivors listed below |
+| coverage (`make coverage`, in CI) | 100% of lines and branches at both levels |
+| mutants (`make mutants`, in CI) | bars met at both levels, two survivors without a test (below) |
 | divider phase simulation (`make divider-phase`) | pass |
 | lane through placement with its checks (`make ci-flow`) | pass |
-| top through placement on the lane's views | placed, no logic in the channels |
-| lane through clock tree, routing and GDS (`make lane-final`) | routed, DRC clean beyond the kit's stock classes, LVS pass |
-| whole `signoff run` of the lane | SIGNOFF FAIL: clocks, electrical, record (signoff/pending) |
-| top clock tree (`make top-cts`) | built, setup +24.8 ps, hold not repaired (-77.3 ps at FF) |
-| top global route (`make top-grt`) | does not converge: overflow 23,019 after 10 rounds |
-| top detailed routing, GDS, whole sign-off | open |
-| flat timing across the hierarchy (`make flat-timing`) | runs on the latest databases; func setup +142.1 ps, hold -53.0 ps at FF (top-cts-1 with the lane at global route) |
-| scan flush of every chain (`make scan-flush`) | pass on the placed databases |
-| four-state reset simulation (`make reset-xprop`) | pass on the RTL |
-| coverage (`make coverage`, in CI since RTL freeze) | 100% of lines and branches at both levels |
+| lane to GDS (`make lane-final`), views one corner a session (`make lane-final-views`) | lane-route-7: routed with no router violation, DRC clean beyond the kit's stock classes, LVS pass |
+| whole `signoff run` of the lane | SIGNOFF FAIL: slack (hold -0.6 ps at FF, 4 endpoints), electrical (scan-input slew 0.329 ns of 0.32 at SS, 2 pins), record |
+| top to GDS on the routed lane's views (`make top-final` or its stages) | top-route-5: routed with no router violation |
+| whole `signoff run` of the top | SIGNOFF FAIL: slack, electrical, clocks, ir, structure, crossings, levels, record (figures below; signoff/pending) |
+| flat timing across the hierarchy (`make flat-timing`) | run on both final netlists: misses setup and hold at the top (below) |
+| clock figures across the hierarchy (`make hier-clock-report`) | run: crossing skew misses (below) |
+| lane clock report (`make lane-clock-report`) | pass |
+| floorplan, utilization, SLVT and scan targets of both routed levels (`make final-checks`) | top pass; lane utilization 58.3% against 56% within 2 |
+| final timing per mode and corner, one session each (`make final-timing`) | run on both final databases |
+| scan flush of every chain (`make scan-flush`) | pass on both final netlists (20 chains at the top) |
+| four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | pass on the RTL and on both final netlists |
+| hand-off views and `make signoff` (mk/handoff.mk) | written; `make signoff` as a whole has not been run from a clean checkout |
 
 ## Targets
 
-Figures name the commit and run that measured them; runs/index.rst has the runs. A figure
-from a placed database uses estimated parasitics and ideal clocks, so it is an early
-estimate.
+Figures name the run that measured them; runs/index.rst has the runs and their commits.
+The routed figures are from sign-off's own extraction unless a script is named.
 
-| target | bound | measured | run (RTL commit) |
+| target | bound | measured | run |
 |---|---|---|---|
-| setup, both modes, SS, lane | 0 ps | func +11.6 ps, shift +1,648 ps (sign-off, extracted) | lane-route-2 (6c0e5c1) |
-| hold, both modes, FF, lane | 0 ps | +5.6 ps (sign-off, extracted) | lane-route-2 (6c0e5c1) |
-| setup and hold, top | 0 ps | +24.8 ps setup, -77.3 ps hold at FF (after the tree, hold not repaired) | top-cts-1 (6c0e5c1) |
-| setup and hold, flat across the hierarchy | 0 ps | func +142.1 ps setup, -53.0 ps hold at FF (mostly axi_rdata captures); shift hold -200.7 ps inside the lanes | `make flat-timing` on top-cts-1 and lane-route-1 at global route |
-| lane utilization | 56% | 56.3% placed, 59.5% routed (2,180 hold buffers) | lane-place-4, lane-route-2 |
-| outline | about 1.2:1 | 250.64 x 209.52 um, 1.196:1 | top-place-4 |
-| channels between lanes | at most 10 um, buffers only | 6.21 um, no logic cell (680 buffers) | top-place-4 |
-| insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 256 ps, clk_half 224 ps, clk_qtr 199 ps | lane-route-2, `make lane-clock-report` |
-| skew inside a lane, SS | 80 ps | clk_core 55 ps, clk_half 23 ps, clk_qtr 8 ps | lane-route-2 |
-| crossing skew, core to divided, lane | 80 ps | 36.9 ps SS, 34.7 ps FF | lane-route-2 |
-| skew across the hierarchy, crossing skew between dividers | 100 ps | not measured (top not routed) | |
-| SLVT share | at most 35% | lane 24.3% | lane-route-2 |
-| static IR drop | 1% lane, 1% top | lane 0.77%; top not measured | lane-route-2 (signoff ir) |
-| layers | lane M1 to M6, top M1 to M7 | lane routed within M2 to M6 | lane-route-2 |
-| frame period, worst MAC port | at most 128 clk_qtr | 128.000 | signoff bench, test=workload (6c0e5c1) |
-| dropped samples, workload | 0 | 0 | signoff bench, test=workload (6c0e5c1) |
-| lane size | about 26,000 cells | 25,552 at synthesis (LANE_FIFO_DEPTH 4), 29,029 routed | lane-route-2 (6c0e5c1) |
-| top's own size | about 15,000 cells | 25,332 at synthesis (33,951 before the landing buffers were halved) | top-place-4 (6c0e5c1) |
-| timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | 934 arcs; only rd_link_last has none | lane-place-4 views (6c0e5c1) |
+| setup, both modes, SS, lane | 0 ps | func +41.9 ps, shift +1,615 ps | lane-route-7 (sign-off) |
+| hold, both modes, FF, lane | 0 ps | -0.6 ps on 4 `bf_data` inputs (func and shift) | lane-route-7 (sign-off) |
+| setup, top | 0 ps | func -499.0 ps at SS (73 endpoints, u_top_regs to u_wr_arbiter through nets that routing made long); shift +4,696 ps | top-route-5 (sign-off) |
+| hold, top | 0 ps | func -69.1 ps at FF (886 endpoints, mostly lane-to-top link captures), -97.3 ps at SS; shift -92.2 ps at FF | top-route-5 (sign-off) |
+| setup and hold, flat across the hierarchy | 0 ps | func SS setup -499.0 ps (73 top endpoints, u_top_regs to u_wr_arbiter); func FF hold -68.3 ps (top) and -67.1 ps (lane-to-top links, 635 endpoints); shift FF hold -133.7 ps inside the lanes | `make flat-timing` on lane-route-7 and top-route-5 |
+| lane utilization | 56% | 58.3% routed (fill left out), 0.3 point over the band | lane-route-7, `make final-checks` |
+| outline | about 1.2:1 | 267.92 x 222.48 um, 1.204:1 | top-route-5 |
+| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,342 buffers routed | top-route-5, `make final-checks` |
+| insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 321.3 ps, clk_half 271.9 ps, clk_qtr 228.0 ps | lane-route-7, `make lane-clock-report` |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 509.0 ps, top clk_half 616.0 ps, lane clk_half up to 454.6 ps | `make hier-clock-report` on lane-route-7 and top-route-5 |
+| skew inside a lane, SS | 80 ps | clk_core 75.4 ps, clk_half 30.2 ps, clk_qtr 14.2 ps | lane-route-7, `make lane-clock-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 97.5 ps, cfg_clk 97.0 ps | `make hier-clock-report` |
+| crossing skew, core to divided | 80 ps | lane 59.8 ps SS, 53.1 ps FF; across the hierarchy 124.0 ps SS | `make lane-clock-report`, `make hier-clock-report` |
+| crossing skew, lane divider to top divider | 100 ps | 160.5 ps SS | `make hier-clock-report` |
+| SLVT share | at most 35% | lane 23.6%, top 12.1% | `make final-checks` |
+| static IR drop | 1% lane, 1% top | lane 0.79%; top 1.92% (VSS), 1.70% (VDD), worst at u_lane3 | lane-route-7, top-route-5 (sign-off ir) |
+| layers | lane M1 to M6, top M1 to M7 | within them (sign-off routing passes at both levels) | lane-route-7, top-route-5 |
+| frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
+| dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
+| lane size | about 26,000 cells | 25,548 at synthesis, 27,627 placed in the routed lane | lane-route-7 |
+| top's own size | about 15,000 cells | 25,332 at synthesis, 30,216 placed in the routed top (114,915 at all levels) | top-route-5 |
+| timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | 934 arcs at each corner; only rd_link_last has none | lane-route-7 final views |
 
-The lane's figures are from sign-off's extracted parasitics. The SRAM timing rests on the
-kit's typical-only abstract, so every path through a macro is an estimate.
+The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
+is an estimate. The SDC sets no slew limit on clock paths, so no clock-slew script is
+needed; the clock report prints the worst clock slew without a verdict, and sign-off's
+clocks check holds clock pins to 60 ps at TT.
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure.
+Each miss of a sign-off check stands in signoff/pending with its figure. runs/full_pass_2.rst
+has the causes found so far.
 
-- The lane's whole sign-off run misses clock-pin slew at TT (71.9 of 60 ps on 22 of 5,416 pins), a buffer on clk_half_o, clk_qtr_o and scan_out[3], and the run record; its utilization after hold repair is 59.5% against 56%.
-- The top's global route does not converge: 10,000 of its 10,592 congested cells are vertical, over the lanes, where M7 is the only free vertical layer for the 256-bit links and the AXI data. It needs a floorplan or layer change. The top's hold repair, routing, GDS and whole sign-off run are not done; every check that needs them is listed in signoff/pending.
-- The top's own logic is 25,332 cells at synthesis against the plan's estimate of 15,000. The write arbiter's landing buffers and the select onto W are most of it (the specification's Size section); nothing was padded or cut.
-- Skew across the hierarchy, the crossing skew between a lane's divider and the top's, flat timing across the hierarchy (`scripts/flat_timing.tcl`), the static drop of the top, and the scan flush and four-state reset simulations on the final netlists wait for the routed top.
-- Mutant survivors with no test: `rx_empty`'s link and beat terms in `ct_rd_link_rx` (with no block in flight the link is always empty, so no legal traffic shows them), and bit 13 of `dropped_blocks` (8,192 counted drops, too long for the bench).
+- The lane's whole sign-off run misses hold by 0.6 ps at FF on four `bf_data` inputs and
+  slew by 9 ps at SS on two scan inputs. Both want a post-route ECO on the routed database,
+  which the flow does not have yet. Its routed utilization is 58.3% against 56% within 2.
+- The top misses setup at SS by 499 ps on 73 endpoints: nets from `u_top_regs` into
+  `u_wr_arbiter` that routing made long (121.6 fF on `stride[14]`) and that nothing
+  buffered after global routing, since the top's configuration skips that repair. The same
+  nets give 340 slew and 13 capacitance misses. `scan_in[1]` meets logic without a port
+  buffer.
+- The top misses hold by about 70 ps at FF (and 97 ps at SS) on the lane-to-top link
+  captures and the AXI inputs. Routed, the top's clk_half registers arrive at 439 to 616 ps
+  at SS against the 499 ps its tree was balanced to on estimated wires, while the lanes'
+  clk_half registers arrive at 434 to 455 ps. The same shows in flat timing and as crossing
+  skew (lane divider to top divider 160.5 ps of 100, core to divided 124.0 ps of 80), and
+  the top's clock pins miss the slew limit at TT on 44 pins (86.1 ps of 60).
+- The top's static drop is 1.92% against its 1%, worst at lane 3's supply pins, where the
+  top's M7 straps meet the lanes' M6 pins only every 10.8 um.
+- In flat timing, mode shift misses hold by up to 133.7 ps inside the lanes: the lane's SDC
+  models the divided-clock loop as 34 ps at SS and 16 ps at FF, its own part of the loop
+  measures 59.8 and 30.3 ps, and the route through the top comes on top.
+- No run has a row in runs/signoff.csv yet (the record check), since no whole run passes;
+  the top's levels check follows the lane's verdict.
+- The top's own logic is 25,332 cells at synthesis against the plan's estimate of 15,000.
+  The write arbiter's landing buffers and the select onto W are most of it (the
+  specification's Size section); nothing was padded or cut.
+- The top's flow report `6_corners.rpt` loads both corners in one session, which gives the
+  top's divided clocks the slow latency at the fast corner; `make final-timing` times one
+  mode and corner a session and is the figure to read.
+- Mutant survivors with no test: `rx_empty`'s link and beat terms in `ct_rd_link_rx` (with
+  no block in flight the link is always empty, so no legal traffic shows them), and bit 13
+  of `dropped_blocks` (8,192 counted drops, too long for the bench).
+- `make signoff`, which rebuilds every level from a clean checkout and runs the command and
+  the scripts, has been written but not run as one command; lane-route-7 and top-route-5
+  ran its steps one by one, with the thread counts in runs/full_pass_2.rst.
 
 ## Running
 
@@ -112,10 +148,16 @@ it took about 17 minutes before coverage joined it.
 | `make lane-place`, `make lane-views`, `make top-place` | the flow of each level through placement |
 | `make placed-timing` | placed timing of both levels at SS and FF in both modes |
 | `make lane-final`, `make lane-signoff`, `make lane-clock-report` | the lane from placement to GDS, its whole sign-off run, and its clock report (insertion, skew, crossing skew) |
+| `make top-cts`, `top-repair`, `top-grt`, `top-route`, `top-finish`, `make top-final` | the top's back end from its placement, stage by stage or whole, on the views that LANE_VIEWS names |
+| `make lane-final-views`, `make handoff` | the lane's views from its final database, one corner a session; the hand-off views of both levels |
+| `make final-checks`, `make final-timing` | floorplan, utilization, SLVT and scan targets, and timing per mode and corner, of both routed levels |
+| `make flat-timing`, `make hier-clock-report` | flat timing of the top with its four lanes, and the clock figures across the hierarchy |
+| `make reset-xprop-final`, `make lane-final-image`, `make top-final-image` | the reset simulation on both final netlists, and the routed pictures in runs/ |
+| `make signoff` | every level from clean to GDS, both whole sign-off runs and the scripts above (hours) |
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off; only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator,
-Icarus Verilog, Python 3, and the ASAP7 platform of the flow. `make model` needs rumur,
-a Debian package.
+Icarus Verilog, OpenSTA (`sta`, for flat timing), KLayout (the pictures), Python 3, and
+the ASAP7 platform of the flow. `make model` needs rumur, a Debian package.
