@@ -232,12 +232,20 @@ top and the four of the lane on their final netlists, and the four-state reset
 simulation passes on both; each failed as it must on its planted fault (a cut
 reset, a broken chain).
 
-The flow's ``6_corners.rpt`` of the top is not a sign-off figure. It loads
-both corners in one session, where the top's divided clocks take the slow
-corner's latency up to their divider at the fast corner too; on top-route-3 it
-put the capture of a lane-to-top link at 483.9 ps at FF against 366.9 ps with
-the fast corner alone. ``make final-timing`` now times both levels one mode
-and corner a session from their extracted SPEF.
+The flow's ``6_corners.rpt`` of the top is not a sign-off figure, for two
+reasons. It loads both corners in one session, where the top's divided clocks
+take the slow corner's latency up to their divider at the fast corner too: on
+top-route-3 it put the capture of a lane-to-top link at 483.9 ps at FF against
+366.9 ps in a session with the fast corner alone. And its ``read_spef`` found
+only part of the nets: the database that ``flow/ct_top/lane_abstract.tcl``
+reads back from DEF names nets such as ``u_wr_arbiter/_02470_`` with a slash
+that the SPEF reader takes for hierarchy, and the session printed 1,000
+STA-1650 warnings (``net ... not found``) before it stopped counting. Both
+figures above come from such sessions. ``make final-timing`` times each level
+one mode and corner a session and now fails when a driver that reaches a load
+has no parasitics: it passes the lane and fails the top (29,099 unannotated
+drivers), so the top's figures here are sign-off's and flat timing's, whose
+Verilog netlist takes every net of the SPEF (no STA-1650 warning).
 
 **Setup at the top.** The worst setup paths run from ``u_top_regs`` to
 ``u_wr_arbiter`` in clk_half through nets that routing made long: ``stride[14]``

@@ -40,7 +40,7 @@ top-route-2     ct_top  5_1 (lost)    +133.2  0          +9.9   2,294    n/a   n
 lane-route-6    ct_lane 6_final       +22.3   0          +6.3   0        0     4,129.1     27,570  58.2%
 top-place-9     ct_top  3_place       n/a     n/a        n/a    n/a      n/a   n/a         n/a     73.6%
 lane-route-7    ct_lane 6_final       +41.9   0          -0.6   0        0     4,133.8     27,627  58.3%
-top-route-3     ct_top  6_final       n/a     n/a        -71.8  2,192    33    n/a         n/a     n/a
+top-route-3     ct_top  6_final       n/a     n/a        n/a    2,192    33    n/a         n/a     n/a
 top-route-4     ct_top  6_final       -1288.7 -166,800   -65.5  2,511    0     4,688.6     30,618  74.4%
 top-route-5     ct_top  6_final       -499.0  -17,440    -69.1  2,235    0     4,658.8     30,216  74.3%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
@@ -110,9 +110,8 @@ the lane of lane-route-1 at global route, in both modes. Its figures are in
 From lane-route-6 on, every level was built from an empty ``build/`` on one
 machine, and the routed rows give the figures of a whole ``signoff run``
 (setup at SS and hold at FF in mode func, TNS in ps, DRC as the router's
-violations). top-route-3 had no sign-off run: its hold is from ``make
-final-timing`` (mode func, FF) and its DRC is the router's 33 violations left
-after 64 rounds. The overflow of the top rows is CUGR's total wire overflow.
+violations). top-route-3 had no sign-off run, and its DRC is the router's 33 violations
+left after 64 rounds. The overflow of the top rows is CUGR's total wire overflow.
 The pictures ``ct_lane_final.png`` (lane-route-7) and ``ct_top_final.png``
 (top-route-5) are drawn from the final GDS by ``make lane-final-image`` and
 ``make top-final-image``.

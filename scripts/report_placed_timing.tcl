@@ -36,6 +36,43 @@ read_sdc $::env(TIMING_SDC)
 if {$extracted} {
   read_spef $::env(TIMING_SPEF)
   set_propagated_clock [all_clocks]
+  # A net that the SPEF names but the database cannot find keeps no wire, so
+  # every unannotated driver fails the report rather than flatter it.
+  # Drivers that reach no load (the tree's dummy loads, an unread input)
+  # have no wire to annotate and are left out.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    fail "no parasitic annotation summary: $annotation"
+  }
+  # fully and partially unannotated drivers
+  set listed 0
+  foreach {-> count} [regexp -all -inline {Found (\d+) [a-z ]*drivers} $annotation] {
+    incr listed $count
+  }
+  set block [ord::get_db_block]
+  set unannotated {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unannotated $name
+    }
+  }
+  set unannotated [lsort -unique $unannotated]
+  if {[llength $unannotated]} {
+    fail "[llength $unannotated] pins on nets with loads have no parasitics from [file tail $::env(TIMING_SPEF)] ($listed drivers counted unannotated): [lrange $unannotated 0 4]"
+  }
 } else {
   # wire parasitics from the placement
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -46,7 +46,7 @@ failing test. No run of this pass called for one.
 | clock figures across the hierarchy (`make hier-clock-report`) | run: crossing skew misses (below) |
 | lane clock report (`make lane-clock-report`) | pass |
 | floorplan, utilization, SLVT and scan targets of both routed levels (`make final-checks`) | top pass; lane utilization 58.3% against 56% within 2 |
-| final timing per mode and corner, one session each (`make final-timing`) | run on both final databases |
+| final timing per mode and corner, one session each (`make final-timing`) | lane pass; top fails: 29,099 of its drivers get no parasitics from its SPEF (below) |
 | scan flush of every chain (`make scan-flush`) | pass on both final netlists (20 chains at the top) |
 | four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | pass on the RTL and on both final netlists |
 | hand-off views and `make signoff` (mk/handoff.mk) | written; `make signoff` as a whole has not been run from a clean checkout |
@@ -115,9 +115,14 @@ has the causes found so far.
 - The top's own logic is 25,332 cells at synthesis against the plan's estimate of 15,000.
   The write arbiter's landing buffers and the select onto W are most of it (the
   specification's Size section); nothing was padded or cut.
-- The top's flow report `6_corners.rpt` loads both corners in one session, which gives the
-  top's divided clocks the slow latency at the fast corner; `make final-timing` times one
-  mode and corner a session and is the figure to read.
+- The top's database is read back from DEF before global routing
+  (`flow/ct_top/lane_abstract.tcl`), and its nets then carry names with a slash (such as
+  `u_wr_arbiter/_02470_`) that `read_spef` on the database takes for hierarchy. The flow's
+  final report of the top and `make final-timing` on the top therefore miss the parasitics
+  of most nets; `make final-timing` fails on it (29,099 unannotated drivers), and the top's
+  timing figures are sign-off's and flat timing's, which read every net. The flow's
+  `6_corners.rpt` also loads both corners in one session, which gives the top's divided
+  clocks the slow latency at the fast corner.
 - Mutant survivors with no test: `rx_empty`'s link and beat terms in `ct_rd_link_rx` (with
   no block in flight the link is always empty, so no legal traffic shows them), and bit 13
   of `dropped_blocks` (8,192 counted drops, too long for the bench).
