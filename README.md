@@ -139,8 +139,9 @@ phase simulation and the four-state reset simulation;
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply,
 then holds the placed lane to its floorplan and scan targets; and `signoff run --early` on
 the placed lane; then it writes the lane's timing views, synthesizes the top on them and
-runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean checkout
-it took about 17 minutes before coverage joined it.
+runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean clone of
+commit 97d73f9, with an empty HOME and other runs on the machine beside it, it took 20
+minutes (1,187 s).
 
 | target | what it does |
 |---|---|
