@@ -23,6 +23,12 @@ from lane-route-7 and top-route-5, built with the flow of commit 3f40c33 (top-ro
 final stage run again with the supply fix of c84c51d), with the RTL of 6c0e5c1. The own
 checks of commit 75b11b5 and the sign-off configuration of 13a3d1c were run on them.
 
+Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off run
+at both levels, the project's own scripts on the final databases, and RTL freeze. Open from
+that pass: the top's per-corner final report (its SPEF is read on a database whose net
+names it cannot match), and one run of `make signoff` as a single command. Open for
+closure: every miss listed under Open items.
+
 The RTL is frozen at commit 6c0e5c1 (its last change): coverage is 100% of lines and
 branches at both levels, the mutants pass their bars at both levels, and coverage and
 mutants run in CI. From here an RTL change needs a reason from a report, a review or a
@@ -41,7 +47,7 @@ failing test. No run of this pass called for one.
 | lane to GDS (`make lane-final`), views one corner a session (`make lane-final-views`) | lane-route-7: routed with no router violation, DRC clean beyond the kit's stock classes, LVS pass |
 | whole `signoff run` of the lane | SIGNOFF FAIL: slack (hold -0.6 ps at FF, 4 endpoints), electrical (scan-input slew 0.329 ns of 0.32 at SS, 2 pins), record |
 | top to GDS on the routed lane's views (`make top-final` or its stages) | top-route-5: routed with no router violation |
-| whole `signoff run` of the top | SIGNOFF FAIL: slack, electrical, clocks, ir, structure, crossings, levels, record (figures below; signoff/pending) |
+| whole `signoff run` of the top | SIGNOFF FAIL: slack, electrical, clocks, ir, structure, crossings, levels, record (figures below; signoff/pending); structure and crossings pass in an `--only` run since their entries were listed |
 | flat timing across the hierarchy (`make flat-timing`) | run on both final netlists: misses setup and hold at the top (below) |
 | clock figures across the hierarchy (`make hier-clock-report`) | run: crossing skew misses (below) |
 | lane clock report (`make lane-clock-report`) | pass |
