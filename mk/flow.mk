@@ -202,14 +202,21 @@ top-final-image:
 TOP_LANE_GDS ?= $(wildcard $(LANE_RESULTS)/6_final.gds)
 TOP_BACK_END = $(TOP_ORFS) LANE_GDS="$(TOP_LANE_GDS)"
 
-# The tree stage's database is read back on the current lane abstract before
-# global routing (flow/ct_top/lane_abstract.tcl).
+# With TOP_LANE_ABSTRACT = 1 the tree stage's database is read back on the
+# current lane abstract before global routing (flow/ct_top/lane_abstract.tcl),
+# for a top floorplanned on older lane views. That DEF round trip leaves net
+# names that read_spef cannot find on the database (29,099 drivers without
+# parasitics in top-route-5), so a top floorplanned on the final views, as
+# make signoff builds it, goes without it (top-route-6).
+TOP_LANE_ABSTRACT ?= 0
 define top_lane_abstract
-for step in def odb; do \
-  $(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$step \
-    LANE_ABSTRACT_STAGE=4_cts LANE_ABSTRACT_STEP=$$step run; \
-done
-test -f $(TOP_RESULTS)/4_cts.odb -a ! -f $(TOP_RESULTS)/4_cts.def
+if [ "$(TOP_LANE_ABSTRACT)" = 1 ]; then \
+  for step in def odb; do \
+    $(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$step \
+      LANE_ABSTRACT_STAGE=4_cts LANE_ABSTRACT_STEP=$$step run || exit 1; \
+  done; \
+  test -f $(TOP_RESULTS)/4_cts.odb -a ! -f $(TOP_RESULTS)/4_cts.def; \
+fi
 endef
 
 .PHONY: top-cts top-repair top-grt top-route top-finish top-final
