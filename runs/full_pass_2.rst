@@ -272,6 +272,54 @@ the lane's SDC models that loop as 16 ps at FF. The lane's own clock report
 measures its part of the loop at 30.3 ps at FF and 59.8 ps at SS against the
 SDC's 16 and 34 ps; the route through the top comes on top of that.
 
+top-route-6: without the DEF round trip
+---------------------------------------
+
+The round trip through DEF was there for a top floorplanned on an older lane
+abstract. top-route-5 was floorplanned on the same final lane views that it
+was routed on, so the trip only renamed nets. **top-route-6**
+(``build/top-r6``) is top-route-5's repaired tree-stage database
+(``4_4_repair.odb``, from before the trip) taken straight to global routing,
+detailed routing and the final stage on six threads: CUGR's overflow was
+2,395, detailed routing ended with no violation, every supply pin was on its
+net, and ``make final-timing`` passed its annotation check on both levels.
+The top's back end now skips the trip unless ``TOP_LANE_ABSTRACT = 1``
+(45e95a8), so top-route-6 is the build that ``make signoff`` repeats.
+
+top-route-6's whole sign-off run (``-j 8``, 26 minutes, on lane-route-7's
+views and GDS, with the AXI fields and crossings listed) ended in SIGNOFF
+OPEN: every failure is on the pending list, and 24 checks pass, drc (0
+markers beyond the stock classes), lvs, equiv, rtl, gatesim, structure,
+crossings, grid and power among them. Its misses are those of top-route-5 at
+nearly the same figures:
+
+============================ ============================================================
+Item                         Figure
+============================ ============================================================
+slack setup, func SS         -440.0 ps, 87 of 14,274 endpoints, u_top_regs to u_wr_arbiter
+slack hold, func FF          -79.4 ps, 846 endpoints (-101.4 ps at SS)
+slack hold, shift FF         -98.3 ps, 1,034 endpoints, the AXI read data captures
+electrical slew, SS          2.63 ns against 0.32 ns on 376 pins
+electrical capacitance, SS   83 fF against 46 fF on 14 pins
+electrical port_buffers      ``scan_in[1]`` meets logic with no buffer
+clocks slew, TT              81.5 ps against 60 ps on 34 of 6,196 clock pins
+ir                           1.918% (VSS) and 1.695% (VDD) against 1%, at u_lane3
+levels                       lane-route-7's run ends in SIGNOFF FAIL
+record                       no row in ``runs/signoff.csv``
+============================ ============================================================
+
+``make final-timing`` on top-route-6 gives, with every loaded net annotated,
+func setup -440.0 ps at SS and hold -79.4 ps at FF in clk_half, as sign-off
+does. Flat timing on lane-route-7 and top-route-6 (``build/flat_timing_r6``)
+gives func SS setup -440.0 ps (top, 87 endpoints) and func FF hold -79.4 ps
+(top, 166 endpoints) and -70.5 ps (links, 652 endpoints); in mode shift at FF,
+hold misses by -134.0 ps inside the lanes (449 endpoints). ``make
+hier-clock-report`` on it: clk_core insertion 509.5 ps, the top's clk_half
+633.4 ps, skew across the hierarchy 97.6 ps (clk_core) and 56.6 ps (cfg_clk),
+crossing skew 142.5 ps core to divided and 153.2 ps between dividers.
+``make final-checks``, the scan flush and the four-state reset simulation
+pass on top-route-6 as on top-route-5.
+
 What was not checked
 --------------------
 

@@ -43,6 +43,7 @@ lane-route-7    ct_lane 6_final       +41.9   0          -0.6   0        0     4
 top-route-3     ct_top  6_final       n/a     n/a        n/a    2,192    33    n/a         n/a     n/a
 top-route-4     ct_top  6_final       -1288.7 -166,800   -65.5  2,511    0     4,688.6     30,618  74.4%
 top-route-5     ct_top  6_final       -499.0  -17,440    -69.1  2,235    0     4,658.8     30,216  74.3%
+top-route-6     ct_top  6_final       -440.0  -17,820    -79.4  2,395    0     4,658.8     30,216  74.1%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -80,6 +81,8 @@ top-route-3     6c0e5c1, with the flow of 09e5b12                        full_pa
 top-route-4     6c0e5c1, with the flow of 3f40c33, on lane-route-6       full_pass_2.rst
 top-route-5     6c0e5c1, with the flow of 3f40c33 and the supply fix     full_pass_2.rst
                 of c84c51d in its final stage
+top-route-6     6c0e5c1, top-route-5's tree stage routed with the flow   full_pass_2.rst
+                of 45e95a8
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -113,5 +116,5 @@ machine, and the routed rows give the figures of a whole ``signoff run``
 violations). top-route-3 had no sign-off run, and its DRC is the router's 33 violations
 left after 64 rounds. The overflow of the top rows is CUGR's total wire overflow.
 The pictures ``ct_lane_final.png`` (lane-route-7) and ``ct_top_final.png``
-(top-route-5) are drawn from the final GDS by ``make lane-final-image`` and
+(top-route-6) are drawn from the final GDS by ``make lane-final-image`` and
 ``make top-final-image``.

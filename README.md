@@ -8,7 +8,7 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-![ct_top routed (top-route-5): the top strip with its eight read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7](runs/ct_top_final.png)
+![ct_top routed (top-route-6): the top strip with its eight read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7](runs/ct_top_final.png)
 
 ![ct_lane routed (lane-route-7)](runs/ct_lane_final.png)
 
@@ -19,15 +19,15 @@ that decided something are recorded in runs/.
 
 Not signed off. Both levels are built from a clean checkout to a routed database and a GDS
 and have had a whole `signoff run` in both modes; neither passes. The figures below are
-from lane-route-7 and top-route-5, built with the flow of commit 3f40c33 (top-route-5's
-final stage run again with the supply fix of c84c51d), with the RTL of 6c0e5c1. The own
-checks of commit 75b11b5 and the sign-off configuration of 13a3d1c were run on them.
+from lane-route-7, built with the flow of commit 3f40c33, and top-route-6, which is
+top-route-5's repaired tree-stage database routed and finished with the flow of 45e95a8,
+the sequence that `make signoff` runs; the RTL is that of 6c0e5c1. The own checks of
+commit 8e3df29 and the sign-off configuration of 13a3d1c were run on them.
 
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off run
 at both levels, the project's own scripts on the final databases, and RTL freeze. Open from
-that pass: the top's per-corner final report (its SPEF is read on a database whose net
-names it cannot match), and one run of `make signoff` as a single command. Open for
-closure: every miss listed under Open items.
+that pass: one run of `make signoff` as a single command. Open for closure: every miss
+listed under Open items.
 
 The RTL is frozen at commit 6c0e5c1 (its last change): coverage is 100% of lines and
 branches at both levels, the mutants pass their bars at both levels, and coverage and
@@ -45,14 +45,14 @@ failing test. No run of this pass called for one.
 | divider phase simulation (`make divider-phase`) | pass |
 | lane through placement with its checks (`make ci-flow`) | pass |
 | lane to GDS (`make lane-final`), views one corner a session (`make lane-final-views`) | lane-route-7: routed with no router violation, DRC clean beyond the kit's stock classes, LVS pass |
-| whole `signoff run` of the lane | SIGNOFF FAIL: slack (hold -0.6 ps at FF, 4 endpoints), electrical (scan-input slew 0.329 ns of 0.32 at SS, 2 pins), record |
-| top to GDS on the routed lane's views (`make top-final` or its stages) | top-route-5: routed with no router violation |
-| whole `signoff run` of the top | SIGNOFF FAIL: slack, electrical, clocks, ir, structure, crossings, levels, record (figures below; signoff/pending); structure and crossings pass in an `--only` run since their entries were listed |
+| whole `signoff run` of the lane | SIGNOFF FAIL: slack (hold -0.6 ps at FF, 4 endpoints), electrical (scan-input slew 0.329 ns of 0.32 at SS, 2 pins), record; the first two were listed in signoff/pending after the run, which was not repeated |
+| top to GDS on the routed lane's views (`make top-final` or its stages) | top-route-6: routed with no router violation |
+| whole `signoff run` of the top | SIGNOFF OPEN: every failure is in signoff/pending (slack, electrical, clocks, ir, levels, record); 24 checks pass, drc, lvs, equiv, rtl, gatesim, structure and crossings among them |
 | flat timing across the hierarchy (`make flat-timing`) | run on both final netlists: misses setup and hold at the top (below) |
 | clock figures across the hierarchy (`make hier-clock-report`) | run: crossing skew misses (below) |
 | lane clock report (`make lane-clock-report`) | pass |
 | floorplan, utilization, SLVT and scan targets of both routed levels (`make final-checks`) | top pass; lane utilization 58.3% against 56% within 2 |
-| final timing per mode and corner, one session each (`make final-timing`) | lane pass; top fails: 29,099 of its drivers get no parasitics from its SPEF (below) |
+| final timing per mode and corner, one session each (`make final-timing`) | runs at both levels with every loaded net annotated; the top misses as sign-off does (below) |
 | scan flush of every chain (`make scan-flush`) | pass on both final netlists (20 chains at the top) |
 | four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | pass on the RTL and on both final netlists |
 | hand-off views and `make signoff` (mk/handoff.mk) | written; `make signoff` as a whole has not been run from a clean checkout |
@@ -66,25 +66,25 @@ The routed figures are from sign-off's own extraction unless a script is named.
 |---|---|---|---|
 | setup, both modes, SS, lane | 0 ps | func +41.9 ps, shift +1,615 ps | lane-route-7 (sign-off) |
 | hold, both modes, FF, lane | 0 ps | -0.6 ps on 4 `bf_data` inputs (func and shift) | lane-route-7 (sign-off) |
-| setup, top | 0 ps | func -499.0 ps at SS (73 endpoints, u_top_regs to u_wr_arbiter through nets that routing made long); shift +4,696 ps | top-route-5 (sign-off) |
-| hold, top | 0 ps | func -69.1 ps at FF (886 endpoints, mostly lane-to-top link captures), -97.3 ps at SS; shift -92.2 ps at FF | top-route-5 (sign-off) |
-| setup and hold, flat across the hierarchy | 0 ps | func SS setup -499.0 ps (73 top endpoints, u_top_regs to u_wr_arbiter); func FF hold -68.3 ps (top) and -67.1 ps (lane-to-top links, 635 endpoints); shift FF hold -133.7 ps inside the lanes | `make flat-timing` on lane-route-7 and top-route-5 |
+| setup, top | 0 ps | func -440.0 ps at SS (87 endpoints, u_top_regs to u_wr_arbiter through nets that routing made long); shift +4,694 ps | top-route-6 (sign-off) |
+| hold, top | 0 ps | func -79.4 ps at FF (846 endpoints), -101.4 ps at SS, mostly lane-to-top link captures; shift -98.3 ps at FF | top-route-6 (sign-off) |
+| setup and hold, flat across the hierarchy | 0 ps | func SS setup -440.0 ps (87 top endpoints, u_top_regs to u_wr_arbiter); func FF hold -79.4 ps (top) and -70.5 ps (lane-to-top links, 652 endpoints); shift FF hold -134.0 ps inside the lanes | `make flat-timing` on lane-route-7 and top-route-6 |
 | lane utilization | 56% | 58.3% routed (fill left out), 0.3 point over the band | lane-route-7, `make final-checks` |
-| outline | about 1.2:1 | 267.92 x 222.48 um, 1.204:1 | top-route-5 |
-| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,342 buffers routed | top-route-5, `make final-checks` |
+| outline | about 1.2:1 | 267.92 x 222.48 um, 1.204:1 | top-route-6 |
+| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,342 buffers routed | top-route-6, `make final-checks` |
 | insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 321.3 ps, clk_half 271.9 ps, clk_qtr 228.0 ps | lane-route-7, `make lane-clock-report` |
-| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 509.0 ps, top clk_half 616.0 ps, lane clk_half up to 454.6 ps | `make hier-clock-report` on lane-route-7 and top-route-5 |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 509.5 ps, top clk_half 633.4 ps, lane clk_half up to 455.1 ps | `make hier-clock-report` on lane-route-7 and top-route-6 |
 | skew inside a lane, SS | 80 ps | clk_core 75.4 ps, clk_half 30.2 ps, clk_qtr 14.2 ps | lane-route-7, `make lane-clock-report` |
-| skew across the hierarchy, SS | 100 ps | clk_core 97.5 ps, cfg_clk 97.0 ps | `make hier-clock-report` |
-| crossing skew, core to divided | 80 ps | lane 59.8 ps SS, 53.1 ps FF; across the hierarchy 124.0 ps SS | `make lane-clock-report`, `make hier-clock-report` |
-| crossing skew, lane divider to top divider | 100 ps | 160.5 ps SS | `make hier-clock-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 97.6 ps, cfg_clk 56.6 ps | `make hier-clock-report` |
+| crossing skew, core to divided | 80 ps | lane 59.8 ps SS, 53.1 ps FF; across the hierarchy 142.5 ps SS | `make lane-clock-report`, `make hier-clock-report` |
+| crossing skew, lane divider to top divider | 100 ps | 153.2 ps SS | `make hier-clock-report` |
 | SLVT share | at most 35% | lane 23.6%, top 12.1% | `make final-checks` |
-| static IR drop | 1% lane, 1% top | lane 0.79%; top 1.92% (VSS), 1.70% (VDD), worst at u_lane3 | lane-route-7, top-route-5 (sign-off ir) |
-| layers | lane M1 to M6, top M1 to M7 | within them (sign-off routing passes at both levels) | lane-route-7, top-route-5 |
+| static IR drop | 1% lane, 1% top | lane 0.79%; top 1.92% (VSS), 1.70% (VDD), worst at u_lane3 | lane-route-7, top-route-6 (sign-off ir) |
+| layers | lane M1 to M6, top M1 to M7 | within them (sign-off routing passes at both levels) | lane-route-7, top-route-6 |
 | frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
 | dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
 | lane size | about 26,000 cells | 25,548 at synthesis, 27,627 placed in the routed lane | lane-route-7 |
-| top's own size | about 15,000 cells | 25,332 at synthesis, 30,216 placed in the routed top (114,915 at all levels) | top-route-5 |
+| top's own size | about 15,000 cells | 25,332 at synthesis, 30,216 placed in the routed top (114,915 at all levels) | top-route-6 |
 | timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | 934 arcs at each corner; only rd_link_last has none | lane-route-7 final views |
 
 The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
@@ -100,20 +100,21 @@ has the causes found so far.
 - The lane's whole sign-off run misses hold by 0.6 ps at FF on four `bf_data` inputs and
   slew by 9 ps at SS on two scan inputs. Both want a post-route ECO on the routed database,
   which the flow does not have yet. Its routed utilization is 58.3% against 56% within 2.
-- The top misses setup at SS by 499 ps on 73 endpoints: nets from `u_top_regs` into
-  `u_wr_arbiter` that routing made long (121.6 fF on `stride[14]`) and that nothing
-  buffered after global routing, since the top's configuration skips that repair. The same
-  nets give 340 slew and 13 capacitance misses. `scan_in[1]` meets logic without a port
+- The top misses setup at SS by 440 ps on 87 endpoints: nets from `u_top_regs` into
+  `u_wr_arbiter` that routing made long (121.6 fF on `stride[14]` in top-route-5) and that
+  nothing buffered after global routing, since the top's configuration skips that repair.
+  The same kind of net gives 376 slew and 14 capacitance misses. `scan_in[1]` meets logic without a port
   buffer.
-- The top misses hold by about 70 ps at FF (and 97 ps at SS) on the lane-to-top link
-  captures and the AXI inputs. Routed, the top's clk_half registers arrive at 439 to 616 ps
-  at SS against the 499 ps its tree was balanced to on estimated wires, while the lanes'
-  clk_half registers arrive at 434 to 455 ps. The same shows in flat timing and as crossing
-  skew (lane divider to top divider 160.5 ps of 100, core to divided 124.0 ps of 80), and
-  the top's clock pins miss the slew limit at TT on 44 pins (86.1 ps of 60).
+- The top misses hold by about 80 ps at FF (and 101 ps at SS) on the lane-to-top link
+  captures and the AXI inputs. Routed, the top's clk_half registers arrive as late as
+  633 ps at SS (439 to 616 ps in top-route-5) against the 499 ps its tree was balanced to
+  on estimated wires, while the lanes' clk_half registers arrive at 434 to 455 ps. The same
+  shows in flat timing and as crossing skew (lane divider to top divider 153.2 ps of 100,
+  core to divided 142.5 ps of 80), and the top's clock pins miss the slew limit at TT on
+  34 pins (81.5 ps of 60).
 - The top's static drop is 1.92% against its 1%, worst at lane 3's supply pins, where the
   top's M7 straps meet the lanes' M6 pins only every 10.8 um.
-- In flat timing, mode shift misses hold by up to 133.7 ps inside the lanes: the lane's SDC
+- In flat timing, mode shift misses hold by up to 134.0 ps inside the lanes: the lane's SDC
   models the divided-clock loop as 34 ps at SS and 16 ps at FF, its own part of the loop
   measures 59.8 and 30.3 ps, and the route through the top comes on top.
 - No run has a row in runs/signoff.csv yet (the record check), since no whole run passes;
@@ -121,19 +122,16 @@ has the causes found so far.
 - The top's own logic is 25,332 cells at synthesis against the plan's estimate of 15,000.
   The write arbiter's landing buffers and the select onto W are most of it (the
   specification's Size section); nothing was padded or cut.
-- The top's database is read back from DEF before global routing
-  (`flow/ct_top/lane_abstract.tcl`), and its nets then carry names with a slash (such as
-  `u_wr_arbiter/_02470_`) that `read_spef` on the database takes for hierarchy. The flow's
-  final report of the top and `make final-timing` on the top therefore miss the parasitics
-  of most nets; `make final-timing` fails on it (29,099 unannotated drivers), and the top's
-  timing figures are sign-off's and flat timing's, which read every net. The flow's
-  `6_corners.rpt` also loads both corners in one session, which gives the top's divided
-  clocks the slow latency at the fast corner.
+- The top's flow report `6_corners.rpt` loads both corners in one session, which gives the
+  top's divided clocks the slow corner's latency at the fast corner; `make final-timing`
+  (one mode and corner a session) gives the per-corner figures. In top-route-5, whose
+  database had been through DEF, `read_spef` also missed 29,099 drivers, which
+  `make final-timing` now fails on; top-route-6 skips that round trip.
 - Mutant survivors with no test: `rx_empty`'s link and beat terms in `ct_rd_link_rx` (with
   no block in flight the link is always empty, so no legal traffic shows them), and bit 13
   of `dropped_blocks` (8,192 counted drops, too long for the bench).
 - `make signoff`, which rebuilds every level from a clean checkout and runs the command and
-  the scripts, has been written but not run as one command; lane-route-7 and top-route-5
+  the scripts, has been written but not run as one command; lane-route-7 and top-route-6
   ran its steps one by one, with the thread counts in runs/full_pass_2.rst.
 
 ## Running
