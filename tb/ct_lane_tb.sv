@@ -21,6 +21,9 @@ module ct_lane_tb;
   localparam int MAX_BLOCKS = 8;
   localparam int RING_NODES_AFTER = 4;
 
+  // past 8,192 drops, so that the count reaches bit 13
+  localparam int DROP_BLOCKS = 8200;
+
   // the interface's numbers, kept apart from the design's package
   localparam int WR_CREDITS = 2;
   localparam int RD_CREDITS = 4;
@@ -254,13 +257,13 @@ module ct_lane_tb;
         else
           busy += 1;
       end
-    if (block >= MAX_BLOCKS)
-      fail($sformatf("block %0d is past the bench's storage", block));
     if (!lane_enabled)
       return;
     if (busy >= BLOCKS_IN_FLIGHT) begin
       dropped_expected += 1;
     end else if (busy + finishing < BLOCKS_IN_FLIGHT) begin
+      if (block >= MAX_BLOCKS)
+        fail($sformatf("block %0d is past the bench's storage", block));
       accepted.push_back(block);
     end else begin
       fail($sformatf("block %0d is decided while an earlier block sends its last frame", block));
@@ -269,10 +272,13 @@ module ct_lane_tb;
 
   // beamformer stream at the full rate, with noise on bf_first and bf_data between samples
   logic streaming = 1'b0;
+  logic short_times = 1'b0;
   logic slot = 1'b0;
   int   stream_time = 0;
   int   stream_beamlet = 0;
   int   stream_blocks = 6;
+  int   align_next = 0;
+  int   align_expected = 0;
 
   always @(posedge clk_drive) begin
     bf_valid <= 1'b0;
@@ -285,10 +291,18 @@ module ct_lane_tb;
       bf_valid <= 1'b1;
       bf_first <= stream_beamlet == 0;
       bf_data <= sample_value(stream_time, stream_beamlet);
+
+      // a bf_first away from beamlet count 0, or none at count 0, is one alignment error
+      if ((stream_beamlet == 0) != (align_next == 0))
+        align_expected += 1;
+      align_next = stream_beamlet == 0 ? 1 : (align_next + 1) % 64;
+
       if (stream_beamlet == 63 && stream_time % 8 == 7)
         buffer_sent[stream_time / 8] = core_cycle;
       stream_beamlet += 1;
-      if (stream_beamlet == 64) begin
+
+      // a short time sample is beamlet 0 alone
+      if (stream_beamlet == 64 || short_times) begin
         stream_beamlet = 0;
         stream_time += 1;
       end
@@ -682,6 +696,18 @@ module ct_lane_tb;
         expect_reg(8'h10, 32'h0);
         expect_reg(8'h02, 32'h1);
       end
+      "drops": begin
+        // two blocks held in flight, then time samples of one beamlet each, so that a block
+        // boundary comes every 128 cycles and every block after the two is dropped
+        read_hold = 1'b1;
+        stream_blocks = 2 + DROP_BLOCKS;
+        configure();
+        streaming = 1'b1;
+        wait_time(128);
+        short_times = 1'b1;
+        wait_time(64 * stream_blocks);
+        read_hold = 1'b0;
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -698,11 +724,13 @@ module ct_lane_tb;
 
     // counters
     expect_reg(8'h02, 32'h1);
-    expect_reg(8'h03, 32'(dropped_expected));
+    expect_reg(8'h03, 32'(16'(dropped_expected)));
     expect_reg(8'h04, 32'(skip_tags));
-    expect_reg(8'h05, 32'h0);
+    expect_reg(8'h05, 32'(16'(align_expected)));
     if (test == "stream" && dropped_expected != 1)
       fail($sformatf("%0d blocks dropped, expected 1", dropped_expected));
+    if (test == "drops" && dropped_expected != DROP_BLOCKS)
+      fail($sformatf("%0d blocks dropped, expected %0d", dropped_expected, DROP_BLOCKS));
     if (test == "skips" && skip_tags < 3)
       fail($sformatf("only %0d skip tags", skip_tags));
 
