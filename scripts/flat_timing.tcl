@@ -98,6 +98,15 @@ foreach lane $lane_cells {
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
+# shift the lanes' divided clocks began at the lane pins with no latency, up
+# to 205 ps early, and hold read -134 ps inside the lanes (top-route-6).
+# test_mode drives only the SE pins of the dividers' gates, and the shift SDC
+# names every divided clock with the edges of clk_core, so the case analysis
+# is taken off.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 
 # Paths are counted by clock group, as in the limits, and by where they
