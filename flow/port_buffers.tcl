@@ -16,7 +16,33 @@ proc is_port_buffer {iterm} {
   return [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
 }
 
-set added 0
+# loads moved onto another net, kept cells released for it
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+  }
+}
+
+proc connect_port_buffer {buffer bterm input output} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $buffer setLocation {*}[port_location $bterm [$buffer getMaster]]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 90 "port buffer on [$bterm getName]"
+  incr ::added
+}
+
+set ::added 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
@@ -28,38 +54,44 @@ foreach bterm [$block getBTerms] {
   # moves to a new net ahead of the buffer. A port name left on the inner net
   # would short the buffer in the written netlist. Ports that share a net get
   # one new net each.
-  set name [$bterm getName]
-  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$::added"]
   if {[llength [$net getBTerms]] > 1} {
-    set port_net [odb::dbNet_create $block "port_net_$added"]
+    set port_net [odb::dbNet_create $block "port_net_$::added"]
     $bterm disconnect
     $bterm connect $port_net
     set inner $net
   } else {
     set port_net $net
-    set inner [odb::dbNet_create $block "port_net_$added"]
-    foreach iterm $iterms {
-      set inst [$iterm getInst]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $inner
-      $inst setDoNotTouch $kept
-    }
+    set inner [odb::dbNet_create $block "port_net_$::added"]
+    move_loads $iterms $inner
   }
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $inner
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $port_net
-    }
-  }
-  $buffer setLocation {*}[port_location $bterm $port_buffer]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 90 "port buffer on $name"
-  incr added
+  connect_port_buffer $buffer $bterm $inner $port_net
 }
-utl::info FLW 91 "added $added port buffers"
+
+# Inputs named in PORT_BUFFER_INPUTS get a buffer too. The scan chains are
+# stitched after buffer_ports, so a chain's first flop can sit on its scan_in
+# port (top-route-6, scan_in[1]).
+set patterns [expr {[info exists ::env(PORT_BUFFER_INPUTS)] ? $::env(PORT_BUFFER_INPUTS) : {}}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set listed 0
+  foreach pattern $patterns {
+    if {[string match $pattern [$bterm getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms] || ([llength $iterms] == 1 && [is_port_buffer [lindex $iterms 0]])} continue
+
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$::added"]
+  set inner [odb::dbNet_create $block "port_net_$::added"]
+  move_loads $iterms $inner
+  connect_port_buffer $buffer $bterm $net $inner
+}
+utl::info FLW 91 "added $::added port buffers"
 
 # Global placement keeps port buffers out of the soft-blocked side channels
 # of the top, so there every port buffer is pulled to its port and the

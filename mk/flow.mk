@@ -42,7 +42,27 @@ lane-route:
 	$(LANE_ORFS) route
 
 lane-final:
+	$(LANE_ORFS) route
+	$(MAKE) --no-print-directory lane-eco
 	$(LANE_ORFS) finish
+
+# Post-route repair of the routed and filled lane (flow/eco.tcl), whose result
+# takes the place of 5_route.odb for the finish stage. It always starts from
+# 5_3_fillcell.odb, so a second run repeats the first. The hold margin is the
+# 4 to 6 ps by which hold inside a block reads worse in flat timing than alone.
+LANE_ECO_HOLD_MARGIN ?= 5
+LANE_ECO_SLEW_MARGIN ?= 10
+LANE_ECO_CAP_MARGIN ?= 10
+
+.PHONY: lane-eco
+lane-eco:
+	rm -f $(LANE_RESULTS)/5_4_eco.odb
+	$(LANE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell.odb ECO_MODE=func ECO_KINDS="design hold" ECO_ROUTE=1 ECO_OUTPUT=5_4_eco.odb \
+	  ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) \
+	  ECO_CAP_MARGIN=$(LANE_ECO_CAP_MARGIN) run
+	test -f $(LANE_RESULTS)/5_4_eco.odb
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
 
 # One session a corner, so that each view keeps its own clock-to-output. The
 # views are written from the placed SDC, which must drive no clock port,
@@ -226,9 +246,13 @@ top-cts:
 # Repair after the tree, one mode and one corner a session: hold in mode func
 # and then in mode shift at FF, and setup at SS last. The result replaces
 # 4_cts.odb, which global routing reads.
+# $(1): step, $(2): mode, $(3): repairs, $(4): input, $(5): corner,
+# $(6): stage, $(7): parasitics
 define top_repair_step
-$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/repair.tcl RUN_LOG_NAME_STEM=4_$(1)_repair_$(2)_$(3) \
-  REPAIR_INPUT=$(4) REPAIR_OUTPUT=4_$(1)_repair.odb REPAIR_MODE=$(2) REPAIR_KIND=$(3) CORNERS=$(5) run
+$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/repair.tcl \
+  RUN_LOG_NAME_STEM=$(or $(6),4)_$(1)_repair_$(2)_$(subst $(space),_,$(3)) \
+  REPAIR_INPUT=$(4) REPAIR_OUTPUT=$(or $(6),4)_$(1)_repair.odb REPAIR_MODE=$(2) REPAIR_KIND="$(3)" \
+  REPAIR_PARASITICS=$(or $(7),placement) CORNERS=$(5) run
 endef
 
 top-repair:
@@ -237,12 +261,50 @@ top-repair:
 	$(call top_repair_step,4,func,setup,4_3_repair.odb,slow)
 	cp $(TOP_RESULTS)/4_4_repair.odb $(TOP_RESULTS)/4_cts.odb
 
+# Repair again after global routing, from the routes' parasitics, in the same
+# sessions: slew, capacitance and setup at SS, then hold in both modes at FF.
+# In top-route-6, routed without it, buffers sized for placement's estimate
+# drove nets that routing had made long (2.6 ns of slew, 440 ps of setup).
+define top_grt_repair
+cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt.odb
+$(call top_repair_step,2,func,design setup,5_1_1_grt.odb,slow,5_1,global_routing)
+$(call top_repair_step,3,func,hold,5_1_2_repair.odb,fast,5_1,global_routing)
+$(call top_repair_step,4,shift,hold,5_1_3_repair.odb,fast,5_1,global_routing)
+cp $(TOP_RESULTS)/5_1_4_repair.odb $(TOP_RESULTS)/5_1_grt.odb
+endef
+
 top-grt:
 	$(top_lane_abstract)
 	$(TOP_BACK_END) do-5_1_grt
+	$(top_grt_repair)
+
+# Post-route repair of the routed and filled top (flow/eco.tcl), one mode
+# and corner a session, the last session routing every changed net. The
+# result takes the place of 5_route.odb for the finish stage.
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SLEW_MARGIN ?= 5
+TOP_ECO_CAP_MARGIN ?= 5
+
+# $(1): step, $(2): mode, $(3): repairs, $(4): input, $(5): corner, $(6): route
+define top_eco_step
+$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_$(1)_eco_$(2)_$(subst $(space),_,$(3)) \
+  ECO_INPUT=$(4) ECO_OUTPUT=5_4_$(1)_eco.odb ECO_MODE=$(2) ECO_KINDS="$(3)" ECO_ROUTE=$(6) CORNERS=$(5) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) run
+endef
+
+.PHONY: top-eco
+top-eco:
+	rm -f $(TOP_RESULTS)/5_4_*_eco.odb
+	$(call top_eco_step,1,func,design setup,5_3_fillcell.odb,slow,0)
+	$(call top_eco_step,2,func,hold,5_4_1_eco.odb,fast,0)
+	$(call top_eco_step,3,shift,hold,5_4_2_eco.odb,fast,1)
+	test -f $(TOP_RESULTS)/5_4_3_eco.odb
+	cp $(TOP_RESULTS)/5_4_3_eco.odb $(TOP_RESULTS)/5_route.odb
 
 top-route:
 	$(TOP_BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory top-eco
 
 top-finish:
 	$(TOP_BACK_END) do-finish do-gds
@@ -250,8 +312,9 @@ top-finish:
 top-final:
 	$(TOP_BACK_END) do-cts
 	$(MAKE) --no-print-directory top-repair
-	$(top_lane_abstract)
-	$(TOP_BACK_END) do-route do-finish do-gds
+	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-route
+	$(TOP_BACK_END) do-finish do-gds
 
 # Flat timing of the top with its four lanes, from the latest database of
 # each level: its extracted SPEF where it is routed, else parasitics estimated

@@ -65,6 +65,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ct_top/strip_cells.tcl
 export PORT_BUFFERS_AT_PORTS = 1
+export PORT_BUFFER_INPUTS = scan_in*
 export SCAN_CHAINS = clk_core:0 clk_half:1,2 cfg_clk:3
 export SCAN_CFG_ROOT = cfg_clk
 export SCAN_ASYNC_PORTS = rst_n cfg_rst_n
@@ -74,6 +75,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ct_top/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ct_top/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# The stock leaves left 34 clock pins of u_top_regs at 81.5 ps of slew at TT,
+# over the 60 ps limit (top-route-6), so they are kept as small as the lane's.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
@@ -85,8 +90,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ct_top/fastroute.tcl
 # them on M7.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ct_top/pre_global_route.tcl
-# Repair after global routing would start the hold repair that the tree
-# stage leaves out, so this pass routes the tree stage's result as it is.
+# The stock repair after global routing loads both corners in one session,
+# where the divided clocks take the slow latency at FF too, so make top-grt
+# repairs one mode and corner a session instead (flow/ct_top/repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report

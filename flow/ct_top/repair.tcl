@@ -1,4 +1,5 @@
-# One repair session after the tree: one mode and one corner loaded. With
+# One repair session after the tree or after global routing: one mode and
+# one corner loaded. With
 # both corners in one session the divided clocks took the slow latency up to
 # their gates at FF too, and hold repair chased misses that sign-off, one
 # corner a session, does not see. The shift SDC also cannot be read over the
@@ -17,6 +18,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPAIR_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+set parasitics [expr {[info exists ::env(REPAIR_PARASITICS)] ? $::env(REPAIR_PARASITICS) : "placement"}]
+if {$parasitics ni {placement global_routing}} {
+  error "unknown parasitics $parasitics"
+}
 
 set ::clock_tree_built 1
 set sdc [dict get [list func $::env(FUNC_SDC_FILE) shift $::env(SCAN_SDC_FILE)] $::env(REPAIR_MODE)]
@@ -30,7 +35,19 @@ if {$::env(REPAIR_MODE) eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
+
+# With the global routes as the resizer's source, repair_design stopped on
+# short nets whose CUGR route it could not rebuild (RSZ-0074, 30 nets and
+# counting in top-route-7). So the routes' parasitics are read back as SPEF,
+# and only the nets that the repair changes are estimated from placement.
+if {$parasitics eq "global_routing"} {
+  set routes_spef $::env(RESULTS_DIR)/[file rootname $::env(REPAIR_OUTPUT)]_routes.spef
+  estimate_parasitics -global_routing -spef_file $routes_spef
+  estimate_parasitics -placement
+  read_spef $routes_spef
+} else {
+  estimate_parasitics -placement
+}
 
 proc report_state {stage} {
   puts "$::env(REPAIR_MODE) $::env(CORNERS) $stage"
@@ -48,20 +65,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-switch $::env(REPAIR_KIND) {
-  hold {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
-  }
-  setup {
-    repair_timing -setup -setup_margin 0 -verbose
-  }
-  default {
-    error "unknown repair $::env(REPAIR_KIND)"
+# After global routing the repair's new and moved nets are routed again
+# in the same session.
+if {$parasitics eq "global_routing"} {
+  global_route -start_incremental
+}
+foreach kind $::env(REPAIR_KIND) {
+  switch $kind {
+    design {
+      repair_design -verbose
+    }
+    hold {
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+    }
+    setup {
+      repair_timing -setup -setup_margin 0 -verbose
+    }
+    default {
+      error "unknown repair $kind"
+    }
   }
 }
 
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+if {$parasitics eq "global_routing"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_OUTPUT).rpt
+}
+estimate_parasitics -$parasitics
 report_state after
 write_db $::env(RESULTS_DIR)/$::env(REPAIR_OUTPUT)

@@ -1,0 +1,151 @@
+# Post-route repair of the last slew and hold misses on the routed database,
+# timed from its own extracted parasitics, in one mode a session. Cells that
+# the repair neither adds nor resizes stay locked, and the nets on changed or
+# moved cells lose their wires. Their global routes are updated in the same
+# session, so that a later session, or this one with ECO_ROUTE = 1, can route
+# them in detail.
+foreach name {ECO_INPUT ECO_MODE ECO_KINDS ECO_OUTPUT ECO_ROUTE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+
+# The level's own SDC as sign-off reads it, clock port drivers included: the
+# flow's SDC leaves them out for the timing views, which hid 5.5 ps of hold on
+# the lane's bf_data inputs (lane-route-7).
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+read_sdc [dict get [list func $::env(FUNC_SDC_FILE) shift $::env(SCAN_SDC_FILE)] $::env(ECO_MODE)]
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
+# shift the top's clk_half would start at its gate with no latency and hold
+# repair would chase false misses. test_mode drives only those SE pins.
+if {$::env(ECO_MODE) eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {stage} {
+  puts "eco $::env(ECO_MODE) $::env(CORNERS) $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# parasitics of the routed wires, and placement's estimate for the nets
+# that the repair changes
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+set stem [file rootname $::env(ECO_OUTPUT)]
+read_extraction $::env(RESULTS_DIR)/${stem}_before.spef
+report_state before
+
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+foreach kind $::env(ECO_KINDS) {
+  switch $kind {
+    design {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    }
+    hold {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+    }
+    setup {
+      repair_timing -setup -setup_margin 0 -verbose
+    }
+    default {
+      error "unknown repair $kind"
+    }
+  }
+}
+
+# legalize new and resized cells around the rest
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a changed or moved cell
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 96 "$changed cells added, resized or moved; [dict size $nets] nets to route again"
+global_route -end_incremental
+
+if {$::env(ECO_ROUTE)} {
+  # The detailed router routes every net that has a guide again, over the
+  # wires already there (478,649 violations in lane-eco-1's first pass), so
+  # every signal wire goes and the guides stay.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
+    -verbose 1
+  if {![design_is_routed]} {
+    error "nets left unrouted after the repair"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  source $flow_dir/supply_connect.tcl
+}
+
+# Extraction drops the router's patches (8,242 Min_Area markers on M2 in
+# lane-eco-1's first sign-off), so the database is written before it.
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+if {$::env(ECO_ROUTE)} {
+  read_extraction $::env(RESULTS_DIR)/${stem}_after.spef
+  report_state after
+}
