@@ -1,9 +1,8 @@
 # Post-route repair of the last slew and hold misses on the routed database,
 # timed from its own extracted parasitics, in one mode a session. Cells that
 # the repair neither adds nor resizes stay locked, and the nets on changed or
-# moved cells lose their wires. Their global routes are updated in the same
-# session, so that a later session, or this one with ECO_ROUTE = 1, can route
-# them in detail.
+# moved cells lose their wires. The session with ECO_ROUTE = 1 routes the
+# whole level again, globally and in detail.
 foreach name {ECO_INPUT ECO_MODE ECO_KINDS ECO_OUTPUT ECO_ROUTE ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -62,7 +61,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 foreach kind $::env(ECO_KINDS) {
   switch $kind {
     design {
@@ -119,12 +117,12 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 96 "$changed cells added, resized or moved; [dict size $nets] nets to route again"
-global_route -end_incremental
 
+# The detailed router routes every net that has a guide again, over the wires
+# already there (478,649 violations in lane-eco-1's first pass), so every
+# signal wire goes. CUGR's incremental mode took over half an hour on the
+# top's repairs, so the global route is made anew too.
 if {$::env(ECO_ROUTE)} {
-  # The detailed router routes every net that has a guide again, over the
-  # wires already there (478,649 violations in lane-eco-1's first pass), so
-  # every signal wire goes and the guides stay.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -132,6 +130,8 @@ if {$::env(ECO_ROUTE)} {
       odb::dbWire_destroy $wire
     }
   }
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${stem}_maze.log \
     -verbose 1
   if {![design_is_routed]} {

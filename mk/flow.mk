@@ -273,10 +273,12 @@ $(call top_repair_step,4,shift,hold,5_1_3_repair.odb,fast,5_1,global_routing)
 cp $(TOP_RESULTS)/5_1_4_repair.odb $(TOP_RESULTS)/5_1_grt.odb
 endef
 
+TOP_GRT_REPAIR ?= 1
+
 top-grt:
 	$(top_lane_abstract)
 	$(TOP_BACK_END) do-5_1_grt
-	$(top_grt_repair)
+	$(if $(filter 1,$(TOP_GRT_REPAIR)),$(top_grt_repair))
 
 # Post-route repair of the routed and filled top (flow/eco.tcl), one mode
 # and corner a session, the last session routing every changed net. The
@@ -302,9 +304,11 @@ top-eco:
 	test -f $(TOP_RESULTS)/5_4_3_eco.odb
 	cp $(TOP_RESULTS)/5_4_3_eco.odb $(TOP_RESULTS)/5_route.odb
 
+TOP_ECO ?= 1
+
 top-route:
 	$(TOP_BACK_END) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(MAKE) --no-print-directory top-eco
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory top-eco)
 
 top-finish:
 	$(TOP_BACK_END) do-finish do-gds

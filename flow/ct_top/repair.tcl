@@ -65,11 +65,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# After global routing the repair's new and moved nets are routed again
-# in the same session.
-if {$parasitics eq "global_routing"} {
-  global_route -start_incremental
-}
 foreach kind $::env(REPAIR_KIND) {
   switch $kind {
     design {
@@ -89,8 +84,13 @@ foreach kind $::env(REPAIR_KIND) {
 
 detailed_placement
 check_placement -verbose
+
+# After global routing every net is routed again. CUGR's incremental mode
+# had not finished the 2,870 hold buffers of top-route-7 after 36 minutes,
+# and a whole route takes seconds.
 if {$parasitics eq "global_routing"} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_OUTPUT).rpt
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_OUTPUT).rpt
 }
 estimate_parasitics -$parasitics
 report_state after
