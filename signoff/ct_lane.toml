@@ -86,7 +86,7 @@ load_ff = 5.0
 top = "ct_lane_tb"
 files = ["tb/ct_ring_driver.sv", "tb/ct_mac_sink.sv", "tb/ct_lane_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=stream", "+test=skips", "+test=drops +watchdog_ns=1200000"]
+plusargs = ["+test=stream", "+test=skips", "+test=drops +watchdog_ns=1200000", "+test=stray"]
 
 # the lane counts the 32 beats of a packet itself and checks the top's last mark in an assertion only
 [[allow]]

@@ -439,6 +439,7 @@ module ct_lane_tb;
   int   read_packet = 0;
   logic read_hold = 1'b0;
   int   read_gap_percent = 20;
+  logic stray_beat = 1'b0;
 
   function automatic logic [255:0] payload_beat(input int block, input int packet, input int quarter,
                                                 input int beat);
@@ -473,7 +474,13 @@ module ct_lane_tb;
       read_credits += 1;
     if (read_credits > RD_CREDITS)
       fail("more read credits returned than beats sent");
-    if (!read_hold && read_index < write_index && read_credits > 0
+    if (stray_beat) begin
+      rd_link_valid <= 1'b1;
+      rd_link_first <= 1'b1;
+      rd_link_last <= 1'b0;
+      read_credits -= 1;
+      stray_beat = 1'b0;
+    end else if (!read_hold && read_index < write_index && read_credits > 0
         && int'($urandom_range(99)) >= read_gap_percent) begin
       int block;
       block = accepted[read_index];
@@ -605,7 +612,7 @@ module ct_lane_tb;
     fail($sformatf("status stays %h, waiting for %h under mask %h", data, value, mask));
   endtask
 
-  task automatic configure();
+  task automatic write_settings();
     settings = make_settings();
     expect_reg(8'h00, 32'h43544C01);
     u_ring.write_reg(0, 8'h08, {16'h0, settings.mac_dst[47:32]});
@@ -618,6 +625,10 @@ module ct_lane_tb;
     u_ring.write_reg(0, 8'h0F, {16'h0, settings.ip_tos, settings.ip_ttl});
     u_ring.write_reg(0, 8'h10, {settings.station_id, settings.beamlet_base});
     wait_status(32'h2, 32'h0);
+  endtask
+
+  task automatic configure();
+    write_settings();
     u_ring.write_reg(0, 8'h01, 32'h1);
     wait_status(32'h7, 32'h1);
     lane_enabled = 1'b1;
@@ -626,6 +637,18 @@ module ct_lane_tb;
   task automatic wait_time(input int time_index);
     while (stream_time < time_index)
       @(posedge clk_drive);
+  endtask
+
+  // core reset, released on a clk_qtr edge
+  task automatic core_reset();
+    @(posedge clk_drive);
+    rst_n <= 1'b0;
+    wait_core(CORE_RESET_CYCLES);
+    read_credits = RD_CREDITS;
+    do
+      @(posedge clk_drive);
+    while (!clk_qtr);
+    rst_n <= 1'b1;
   endtask
 
   // watchdog
@@ -707,6 +730,36 @@ module ct_lane_tb;
         short_times = 1'b1;
         wait_time(64 * stream_blocks);
         read_hold = 1'b0;
+      end
+      "stray": begin
+        logic [31:0] status;
+        longint      wait_end;
+
+        // reference load while idle
+        stream_blocks = 1;
+        write_settings();
+
+        // the top never sends a beat outside a packet of an accepted block, and this one stays
+        // in the staging fifo. the lane is not idle while its output holds it, so the settings
+        // write must wait unloaded until rst_n clears the beat.
+        stray_beat = 1'b1;
+        wait (!stray_beat);
+        wait_core(20);
+        u_ring.write_reg(0, 8'h10, 32'h00010002);
+        wait_end = core_cycle + 4000;
+        while (core_cycle < wait_end) begin
+          u_ring.read_reg(0, 8'h02, status);
+          if (status[2:0] != 3'b010)
+            fail($sformatf("status %h with a beat waiting in staging, expected 2", status));
+        end
+        if (read_credits != RD_CREDITS - 1)
+          fail($sformatf("%0d read credits with one beat in staging", read_credits));
+
+        // rst_n completes the waiting transfer without a load
+        core_reset();
+        wait_status(32'h2, 32'h0);
+        configure();
+        streaming = 1'b1;
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
