@@ -285,8 +285,9 @@ Loading the core copies
 
 Writes to ``control`` are loaded into the lane's core enable without waiting, whether the
 lane runs or not. Writes to the other read-write registers of a node are loaded into its
-core copies only while the unit is idle. A lane is idle when its core enable is clear and
-it has sent every block it accepted. The top is idle when all blocks that reached it have
+core copies only while the unit is idle. A lane is idle when its core enable is clear,
+no block is in flight and its output is empty, so a read-link beat that no block owns
+keeps it busy. The top is idle when all blocks that reached it have
 been read and sent to their lanes and no AXI transaction is outstanding. Each load copies
 all registers of its channel at once, with the values of the moment it starts. A write
 during a load is taken by a second load after the first has finished.
