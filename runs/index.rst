@@ -44,6 +44,11 @@ top-route-3     ct_top  6_final       n/a     n/a        n/a    2,192    33    n
 top-route-4     ct_top  6_final       -1288.7 -166,800   -65.5  2,511    0     4,688.6     30,618  74.4%
 top-route-5     ct_top  6_final       -499.0  -17,440    -69.1  2,235    0     4,658.8     30,216  74.3%
 top-route-6     ct_top  6_final       -440.0  -17,820    -79.4  2,395    0     4,658.8     30,216  74.1%
+lane-route-8    ct_lane 6_final       +41.9   0          -0.6   0        0     4,133.8     27,627  58.3%
+top-route-8     ct_top  6_final       -440.0  -17,820    -79.4  2,395    0     4,658.8     30,216  74.1%
+lane-eco-1      ct_lane 6_final       +40.2   0          +2.4   0        n/a   4,135.7     27,649  58.3%
+lane-eco-2      ct_lane 6_final       +37.5   0          +2.9   0        0     4,135.9     27,649  58.3%
+top-route-7     ct_top  6_final       -310.4  -8,323     -22.8  2,242    0     5,043.3     34,168  74.8%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -83,6 +88,13 @@ top-route-5     6c0e5c1, with the flow of 3f40c33 and the supply fix     full_pa
                 of c84c51d in its final stage
 top-route-6     6c0e5c1, top-route-5's tree stage routed with the flow   full_pass_2.rst
                 of 45e95a8
+lane-route-8    6c0e5c1, make signoff on a clean clone of b554e74        closure_1.rst
+top-route-8     6c0e5c1, the same make signoff run                       closure_1.rst
+lane-eco-1      6c0e5c1, lane-route-7 through flow/eco.tcl before        closure_1.rst
+                8f5a704 (database written after extraction)
+lane-eco-2      6c0e5c1, lane-route-7 through flow/eco.tcl of 8f5a704    closure_1.rst
+top-route-7     6c0e5c1, with the flow of 858ceb2, on lane-route-7's     closure_1.rst
+                views and lane-eco-2's GDS
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -115,6 +127,11 @@ machine, and the routed rows give the figures of a whole ``signoff run``
 (setup at SS and hold at FF in mode func, TNS in ps, DRC as the router's
 violations). top-route-3 had no sign-off run, and its DRC is the router's 33 violations
 left after 64 rounds. The overflow of the top rows is CUGR's total wire overflow.
-The pictures ``ct_lane_final.png`` (lane-route-7) and ``ct_top_final.png``
-(top-route-6) are drawn from the final GDS by ``make lane-final-image`` and
+The pictures ``ct_lane_final.png`` (lane-eco-2) and ``ct_top_final.png``
+(top-route-7) are drawn from the final GDS by ``make lane-final-image`` and
 ``make top-final-image``.
+
+lane-route-8 and top-route-8 are the two levels of make-signoff-1, one
+``make signoff`` from a clean clone. lane-eco-1's DRC is left blank: its
+router ended with no violation, but sign-off's routing check found the
+router's patches missing (``closure_1.rst``).
