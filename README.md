@@ -118,6 +118,10 @@ and runs/closure_1.rst have the causes found so far.
 - The top misses hold by 22.8 ps at FF (43 endpoints) and 20.0 ps at SS (9), on lane-to-top
   link captures and a few `u_wr_arbiter` scan paths, after 3,263 hold buffers added after
   global routing (34,168 cells against top-route-6's 30,216).
+- Across the hierarchy the top's clk_half registers arrive at up to 583.7 ps at SS and
+  the lanes' at up to 460.3 ps (`make hier-clock-report` on lane-eco-2 and top-route-7).
+  Crossing skew misses (core to divided 117.9 ps of 80, between dividers 138.9 ps of
+  100), and clk_core's skew across the hierarchy is 102.2 ps of 100.
 - The top's static drop is 1.92% against its 1%. Sign-off's solver gives each lane's
   37.8 mW to one node at the average of the lane's supply pin shapes, joined to one
   terminal node on each of the lane's ten 241 um M6 pin rectangles, and the worst drop is
