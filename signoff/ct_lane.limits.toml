@@ -44,3 +44,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.0
+
+# outline at RTL freeze: the lane at 56% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9800

@@ -94,3 +94,14 @@ max = 128.0
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# outline at RTL freeze: four lanes at 56% routed utilization, stacked under the top strip, die about 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 68000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.15
+max = 1.25
