@@ -35,8 +35,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/keep_cells.tcl
-export DIE_AREA = 0 0 242.0 38.34
-export CORE_AREA = 0.54 0.27 241.46 38.07
+# 142 rows, set by the stage-1 macros; the width brings the routed lane to
+# 56% (lane-eco-2 reached 58.3% at 242 um)
+export DIE_AREA = 0 0 252.0 38.34
+export CORE_AREA = 0.54 0.27 251.46 38.07
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ct_lane/macros.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
