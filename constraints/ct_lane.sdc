@@ -15,19 +15,19 @@ create_clock -name clk_half -period $half_period -waveform [list 0 $high_time] [
 create_clock -name clk_qtr -period $qtr_period -waveform [list 0 $high_time] [get_ports clk_qtr_i]
 
 # The divided clocks leave through clk_half_o and clk_qtr_o and return on the
-# _i pins, so they trail clk_core by the divider's clock gate and the loop wire,
-# 34 ps at SS and 16 ps at FF on the placed lane (an estimate until the loop is
-# extracted at the top). The flow bounds both corners with the pair, and
-# sign-off, one corner a session, takes its own corner's figure. Model it once
-# the tree is built; before it every clock is ideal and aligned.
+# _i pins, so they trail clk_core by the divider's clock gate and the loop wire.
+# The loop is the extracted one of lane-eco-2 (60 ps SS, 41 ps TT, 30 ps FF),
+# the top's wire adding under 0.1 ps. The flow bounds both corners with the
+# pair, and sign-off, one corner a session, takes its own corner's figure.
+# Model it once the tree is built; before it every clock is ideal and aligned.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set loop_early 16
-  set loop_late 34
+  set loop_early 30
+  set loop_late 60
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     switch $::env(SIGNOFF_ROLE) {
       slow {set loop_early $loop_late}
       fast {set loop_late $loop_early}
-      typical {set loop_early 25; set loop_late 25}
+      typical {set loop_early 41; set loop_late 41}
     }
   }
   set_clock_latency -source -early $loop_early [get_clocks {clk_half clk_qtr}]

@@ -11,13 +11,13 @@ create_clock -name cfg_clk -period $shift_period [get_ports cfg_clk]
 # In shift the divider's clock gates are held open by test_mode, so the
 # returning trees trail clk_core by the same gate and loop as in functional mode.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set loop_early 16
-  set loop_late 34
+  set loop_early 30
+  set loop_late 60
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     switch $::env(SIGNOFF_ROLE) {
       slow {set loop_early $loop_late}
       fast {set loop_late $loop_early}
-      typical {set loop_early 25; set loop_late 25}
+      typical {set loop_early 41; set loop_late 41}
     }
   }
   set_clock_latency -source -early $loop_early [get_clocks {clk_half clk_qtr}]
