@@ -42,8 +42,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/keep_cells.tcl
-export DIE_AREA = 0 0 267.92 222.48
-export CORE_AREA = 0 0 267.92 222.48
+# lanes of 252 um with side channels of 12.96 um set the width; the height
+# gives a strip of 65.34 um over the lane stack, 1.17:1
+export DIE_AREA = 0 0 277.92 237.6
+export CORE_AREA = 0 0 277.92 237.6
 # lane origins on the 2.16 um grid, where rows (0.27) and M4 tracks (0.048) meet
 export LANE_X = 12.96
 export LANE_Y = 4.32
