@@ -21,7 +21,7 @@ foreach file [list $::env(CLOCK_ODB) $::env(CLOCK_SDC) {*}$::env($libraries_key)
 }
 
 # limits in ps, from the specification's clock tree targets
-set limits [dict create insertion_core 600 insertion_divided 700 skew 80 crossing 80]
+set limits [dict create insertion_core 600 insertion_divided 700 skew 80 crossing 80 loop_error 2]
 if {[info exists ::env(CLOCK_LIMITS)]} {
   set limits [dict merge $limits $::env(CLOCK_LIMITS)]
 }
@@ -38,6 +38,10 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
+# the SDC's loop latency of this corner, as sign-off reads it
+if {![info exists ::env(SIGNOFF_ROLE)]} {
+  set ::env(SIGNOFF_ROLE) [dict get {slow slow fast fast typ typical} $corner]
+}
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
@@ -110,9 +114,13 @@ foreach {clock loop_port} $loop_ports {
   figure mean_arrival_$clock $mean "" ps
   figure skew_$clock [expr {$latest - $earliest}] [dict get $limits skew] ps
 }
+# The SDC's source latency on the _i pins must be the extracted loop. The
+# top's part of the loop, the wire between the _o and _i pins, is under 0.1 ps.
 foreach clock {clk_half clk_qtr} {
   figure loop_$clock $loop($clock) "" ps
   figure sdc_source_latency_$clock [port_arrival [clock_port $clock]] "" ps
+  figure loop_error_$clock [expr {abs($loop($clock) - [port_arrival [clock_port $clock]])}] \
+    [dict get $limits loop_error] ps
 }
 
 # Crossing skew: every pair of registers with a timed path between clk_core
