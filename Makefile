@@ -10,6 +10,8 @@ CI_OUT := build/ci
 -include mk/model.mk
 -include mk/hier_clock.mk
 -include mk/handoff.mk
+-include mk/ir.mk
+-include mk/strip.mk
 
 LANE_PLACED = build/ct_lane/results/asap7/ct_lane/base/3_place.odb
 
