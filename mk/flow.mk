@@ -109,7 +109,7 @@ ci-flow:
 	    CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/constraints/$$sdc run || exit 1; \
 	done
 	$(LANE_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(LANE_RESULTS)/3_place.odb run
+	  CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_STAGE=placed run
 
 # the placed top against its constraints and its floorplan targets, outside CI
 top-checks:
@@ -266,7 +266,7 @@ top-repair:
 # In top-route-6, routed without it, buffers sized for placement's estimate
 # drove nets that routing had made long (2.6 ns of slew, 440 ps of setup).
 define top_grt_repair
-cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt.odb
+$(if $(filter 1,$(TOP_CLOCK_BALANCE)),$(top_clock_balance),cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt.odb)
 $(call top_repair_step,2,func,design setup,5_1_1_grt.odb,slow,5_1,global_routing)
 $(call top_repair_step,3,func,hold,5_1_2_repair.odb,fast,5_1,global_routing)
 $(call top_repair_step,4,shift,hold,5_1_3_repair.odb,fast,5_1,global_routing)
@@ -274,6 +274,15 @@ cp $(TOP_RESULTS)/5_1_4_repair.odb $(TOP_RESULTS)/5_1_grt.odb
 endef
 
 TOP_GRT_REPAIR ?= 1
+
+# The tree balanced again on the global routes (flow/ct_top/clock_balance.tcl)
+# ahead of the repairs, with TOP_CLOCK_BALANCE = 1.
+TOP_CLOCK_BALANCE ?= 1
+define top_clock_balance
+$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_1_1_clock_balance \
+  BALANCE_INPUT=5_1_grt.odb BALANCE_OUTPUT=5_1_1_grt.odb CORNERS=slow run
+test -f $(TOP_RESULTS)/5_1_1_grt.odb
+endef
 
 top-grt:
 	$(top_lane_abstract)

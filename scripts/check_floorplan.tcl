@@ -49,8 +49,13 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {[info exists ::env(CHECK_UTILIZATION)]} {
-  set target $::env(CHECK_UTILIZATION)
+set target_key CHECK_UTILIZATION
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "placed" &&
+    [info exists ::env(CHECK_UTILIZATION_PLACED)]} {
+  set target_key CHECK_UTILIZATION_PLACED
+}
+if {[info exists ::env($target_key)]} {
+  set target $::env($target_key)
   figure utilization_pct [format %.1f $utilization] \
     [expr {abs($utilization - $target) <= 2 ? "ok" : "miss: $target within 2"}]
 } else {

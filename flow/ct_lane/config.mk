@@ -76,6 +76,9 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
 
 # floorplan and scan targets held by scripts/check_floorplan.tcl
 export CHECK_UTILIZATION = 56
+# The placed lane is held to the routed target less the 4 points that the
+# tree, port and hold buffers added to lane-eco-2.
+export CHECK_UTILIZATION_PLACED = 52
 export CHECK_MACRO_ORIENTATIONS = MY R0 MY R0
 export CHECK_MACRO_EDGE = south
 export CHECK_PIN_SIDES = wr_link_* north rd_link_* north clk_* north cfg_clk north \
