@@ -12,6 +12,7 @@ CI_OUT := build/ci
 -include mk/handoff.mk
 -include mk/ir.mk
 -include mk/strip.mk
+-include mk/proof.mk
 
 LANE_PLACED = build/ct_lane/results/asap7/ct_lane/base/3_place.odb
 
@@ -25,6 +26,7 @@ help:
 	@echo "make bench          signoff's design and bench checks at both levels"
 	@echo "make mutants        signoff's mutants at both levels"
 	@echo "make divider-phase  all five dividers in phase after the alignment pulse"
+	@echo "make rx-empty-proof k-induction proof that the rx_empty link-term mutant is invisible under the read-link protocol"
 	@echo "make reset-xprop    four-state reset simulation: no control output unknown after reset"
 	@echo "make model          the Murphi protocol models (outside CI)"
 	@echo "make lane-place     ct_lane through placement (see mk/flow.mk for the other stages)"
@@ -59,4 +61,4 @@ scan-flush:
 early-lane: ci-flow
 	$(SIGNOFF) run signoff/ct_lane.toml -j $(JOBS) --early $(LANE_PLACED) --out $(CI_OUT)/ct_lane-early
 
-ci: lock bench coverage mutants divider-phase reset-xprop ci-flow early-lane ci-top
+ci: lock bench coverage mutants rx-empty-proof divider-phase reset-xprop ci-flow early-lane ci-top
