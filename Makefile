@@ -31,6 +31,7 @@ help:
 	@echo "make model          the Murphi protocol models (outside CI)"
 	@echo "make lane-place     ct_lane through placement (see mk/flow.mk for the other stages)"
 	@echo "make handoff        the hand-off views of both levels in build/handoff"
+	@echo "make handoff-check  the hand-off views against the signed-off databases and lane views"
 	@echo "make signoff        every level from clean to GDS, sign-off and the own checks (hours, not in ci)"
 
 lock:

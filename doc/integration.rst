@@ -4,24 +4,69 @@ Penghu-CT integration notes
 The block
 ---------
 
-Penghu-CT is delivered as the hardened top level ``ct_top`` with its GDS, LEF, Liberty
-views for the slow and fast corners, netlist, SPEF and an SDC for each mode. It sits between
-the beamformer on its west edge, the LPDDR5 controller on its north edge, the four 25GbE
-MACs on its east edge and the register ring on its south edge. Its supply pins are the M7
-straps of its grid, and it routes on M1 to M7.
+Penghu-CT is delivered as the hardened top level ``ct_top``, which contains four instances
+of the hardened lane ``ct_lane``. It sits between the beamformer on its west edge, the
+LPDDR5 controller on its north edge, the four 25GbE MACs on its east edge and the register
+ring on its south edge. ``make handoff`` writes the views of both levels from their final
+databases into ``build/handoff/ct_top`` and ``build/handoff/ct_lane``.
+
+==========================  ==============================================================
+view                        files of each level
+==========================  ==============================================================
+layout                      ``NAME.gds`` (the top's stream holds the lanes' layout)
+abstract                    ``NAME.lef``
+timing models               ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``, one
+                            corner a session
+netlist                     ``NAME.v``
+parasitics                  ``NAME.spef``
+constraints                 ``NAME_func.sdc``, ``NAME_shift.sdc``, written by the tool from
+                            the final database
+clock and crossing reports  ``NAME_clock_func_slow.rpt``, ``NAME_clock_func_fast.rpt``,
+                            ``NAME_crossing_skew.rpt``
+==========================  ==============================================================
+
+The SPEF is extracted by OpenRCX with the platform's ``rcx_patterns.rules``, which holds
+one RC corner only, so one SPEF serves the slow, typical and fast corners. Each folder
+holds a ``MANIFEST`` that names the work folder, the database with its SHA-256, the git
+commit and whether the tree was clean, and the checksum and source of every file.
+``make handoff-check`` compares the views with what was signed off (Checking the hand-off).
 
 Clocks
 ------
 
 ``clk_core`` (1.0 GHz) comes from the chip PLL to the pin at the middle of the north edge.
 ``cfg_clk`` (100 MHz) drives the register ring and is asynchronous to ``clk_core``. The
-block makes clk_half (500 MHz) and clk_qtr (250 MHz) from ``clk_core`` in its dividers.
-The divided clocks leave the block only as the timing reference of its ports. The AXI port
-is synchronous to the block's clk_half and each MAC stream to its lane's clk_qtr, and no
-clock is forwarded. The memory controller and the MACs therefore run on divided clocks
-made by the chip from the same ``clk_core`` and aligned by the same pulse, and
-their registers must be clocked in phase with the block's registers at the clock-tree
-target arrival given in the Penghu-CT specification (Clock tree).
+block makes clk_half (500 MHz) and clk_qtr (250 MHz) from ``clk_core`` in its five
+dividers. The divided clocks leave the block only as the timing reference of its ports.
+The AXI port is synchronous to the top's clk_half and each MAC stream to its lane's
+clk_qtr, and no clock is forwarded. The memory controller and the MACs therefore run on
+divided clocks made by the chip from the same ``clk_core`` and aligned by the same pulse.
+Their registers must be clocked in phase with the block's registers at the target arrival
+given in the Penghu-CT specification (Clock tree), which also holds the latency budget
+from each clock pin.
+
+The measured latencies below are late arrivals with OCV derates, from the clock pin to the
+register and macro clock pins. They come from ``make hier-clock-report`` on the flat
+design of top-route-7 with lane-eco-2, and from ``make lane-clock-report`` on lane-eco-2
+alone. They stand until the rebuilt levels are measured, and the clocking section of the
+specification governs.
+
+=====================  ==================  =================  =================
+clock                  registers           SS, ps             FF, ps
+=====================  ==================  =================  =================
+``clk_core``           top and lanes       410.7 to 512.9     256.4 to 337.0
+``cfg_clk``            top and lanes       289.9 to 345.2     172.1 to 214.6
+clk_half of the top    top                 latest 583.7       latest 354.3
+clk_half of lane L     lane L              latest 434.8 to    latest 270.5 to
+                                           460.3              292.4
+clk_qtr of lane L      lane L              latest 387.7 to    latest 247.7 to
+                                           413.2              269.6
+=====================  ==================  =================  =================
+
+Seen alone from its own ``clk_core`` pin, the lane (lane-eco-2) reaches its registers at a
+mean of 265.9 ps and at most 320.4 ps at SS (164.3 and 205.3 ps at FF). Its divided trees
+are reached through the divider's clock gate, 59.8 ps from the pin at SS and 30.3 ps at
+FF.
 
 Alignment pulse
 ---------------
@@ -63,15 +108,33 @@ counts up otherwise, and clock gates on clk_core pass the edges after which the 
 even (clk_half) or 0 (clk_qtr). The block's ports are timed on rising edges only, so the
 duty cycle of a partner's divided clocks is free.
 
+``make divider-phase`` shows all five dividers in phase from E3 on in the RTL, from random
+start states, and ``make divider-phase-final`` shows the same on the final netlists of
+both levels.
+
 Resets
 ------
 
 ``rst_n`` resets the clk_core family and ``cfg_rst_n`` the register ring. Both are active
 low. They may be asserted and released asynchronously, because the block synchronizes
-them. ``rst_n`` must be held low for at least 64 clk_core cycles and ``cfg_rst_n`` for at
-least 8 cfg_clk cycles, as derived in the Penghu-CT specification (Resets). The block
-leaves the core reset on a rising edge of clk_qtr shortly after ``rst_n`` rises, as given
-edge by edge in the interface document (Resets at the ports).
+them. The minimum lengths are derived in the Penghu-CT specification (Resets) and counted
+at the pins.
+
+=============  ===============  ===========================================================
+reset          minimum length   effect alone
+=============  ===============  ===========================================================
+``rst_n``      64 clk_core      clears the traffic, the counters and the core copies of the
+               cycles           settings and disables the lanes, while the ring registers
+                                keep their values
+``cfg_rst_n``  8 cfg_clk        clears the ring registers and the pending loads, while the
+               cycles           traffic carries on with the settings in use
+=============  ===============  ===========================================================
+
+Both resets may also be asserted together, in either order and overlapping in any way.
+Each must then be held for its own minimum length, and afterwards all registers and core
+copies hold their reset values and no load is pending. The block leaves the core reset on
+a rising edge of clk_qtr shortly after ``rst_n`` rises, as given edge by edge in the
+interface document (Resets at the ports).
 
 ``rst_n`` must also reset the memory controller's AXI port and the four MACs' stream inputs,
 or hold them in reset whenever it is low. A transfer cut by ``rst_n`` is then abandoned on
@@ -79,46 +142,55 @@ both sides, and no write address is left without its data and no frame without i
 beat. The partners' minimum reset lengths apply as well, and the chip holds ``rst_n``
 for the longest of them.
 
-The start-up sequence is:
+The power-up sequence is:
 
-#. Hold ``rst_n`` and ``cfg_rst_n`` low.
+#. Start both clocks and hold ``rst_n`` and ``cfg_rst_n`` low.
 #. Give the ``clk_align`` pulse while ``rst_n`` is low, at least one cycle after the block
-   has sampled it low, and align the partners' dividers with it. The first reset after
-   power-up must carry the pulse.
+   has sampled it low, and align the partners' dividers with it.
 #. Release both resets once they have been low for their minimum lengths.
 #. Write the top's settings, then each lane's settings and enable, over the ring.
 
-``cfg_rst_n`` alone clears only the ring, and the traffic carries on. ``rst_n`` alone clears
-the traffic and disables the lanes, and software writes the settings and enables again.
+After ``rst_n`` alone, software writes the settings and the enables again. After
+``cfg_rst_n`` alone, the ring registers read their reset values until software writes them
+again.
 
 Port budgets
 ------------
 
-The block's port budgets at the slow corner are given below. They count from the mean clock
-arrival at the block's registers. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and
-each output carries 5 fF. Minimum delays are 0.
+Every port is timed on the rising edge of its clock. The budgets at the slow corner count
+from the mean clock arrival at the block's registers of that clock. Each input is driven by
+a ``BUFx4_ASAP7_75t_R`` and each output carries 5 fF. Minimum delays are 0, so the hold
+budget at every port is the partner's own delay.
 
-==========================================  =====  ================  ===================
-ports                                       edge   clock             budget at the pins
-==========================================  =====  ================  ===================
-``bf_valid``, ``bf_first``, ``bf_data``     west   clk_core          input valid 0.45 ns
+==========================================  =====  ================  ====================
+ports                                       side   timed on          budget at the pins
+==========================================  =====  ================  ====================
+``bf_valid``, ``bf_first``, ``bf_data``     west   rising clk_core   input valid 0.45 ns
                                                                      after the clock
-``clk_align``                               north  clk_core          input valid 0.45 ns
+``clk_align``                               north  rising clk_core   input valid 0.45 ns
                                                                      after the clock
-``axi_*``                                   north  clk_half          1.0 ns input and
+``axi_*``                                   north  rising clk_half   1.0 ns input and
+                                                   of the top        output delay
+``mac_*``, bits of lane L                   east   rising clk_qtr    1.6 ns input and
+                                                   of lane L         output delay
+``ring_*``                                  south  rising cfg_clk    5.0 ns input and
                                                                      output delay
-``mac_*``                                   east   lane L's clk_qtr  1.6 ns input and
-                                                                     output delay
-``ring_*``                                  south  cfg_clk           5.0 ns input and
-                                                                     output delay
-``scan_in``, ``scan_out``, ``scan_en``      south  shift clock       3.0 ns in shift mode
+``rst_n``                                   north  rising clk_core   asynchronous, 1.0 ns
+                                                                     to its synchronizer
+``cfg_rst_n``                               north  rising cfg_clk    asynchronous, 10 ns
+                                                                     to its synchronizer
+``scan_in``, ``scan_out``, bit b            south  rising clock of   3.0 ns in shift, 30%
+                                                   chain b           of the period in func
+``scan_en``                                 south  rising clk_core   3.0 ns in shift, held
+                                                                     at 0 in func
 ``test_mode``                               south  static
-``clk_core``, ``cfg_clk``, ``rst_n``,       north                    clocks and
-``cfg_rst_n``                                                        asynchronous resets
-==========================================  =====  ================  ===================
+==========================================  =====  ================  ====================
 
-Each lane's ``bf_*`` pins lie on the west edge beside that lane and its ``mac_*`` pins on
-the east edge beside it. The ``axi_*`` pins run along the north edge in bit order.
+In shift mode every other port also takes 3.0 ns, 30% of the 10 ns shift period, against
+the clock of its logic. Each lane's ``bf_*`` pins lie on the west edge beside that lane and
+its ``mac_*`` pins on the east edge beside it. The ``axi_*`` pins run along the north edge
+in bit order. The lane's own port budgets, which the top meets inside the block, are
+derived in the Penghu-CT specification (Lane port budgets).
 
 Links
 -----
@@ -166,14 +238,154 @@ The ring enters at ``ring_in``, passes the top and lanes 0 to 3, and leaves at
 ``ring_out``, where the ring controller sees the result of each frame it sends. The frame
 format, the delay, the registers and the order of loading are in the interface document.
 
-Scan ports
-----------
+Power and supply
+----------------
+
+The block has one supply ``VDD`` and one ground ``VSS``. The top routes signals on M1 to
+M7 and the lanes on M1 to M6. The chip grid feeds the top's pins on M7, and chip wiring may
+cross the block only above M7.
+
+=====  ============================================================  =========================
+net    top pins                                                      lane pins
+=====  ============================================================  =========================
+VDD    25 vertical M7 straps, 0.544 um wide at 10.8 um pitch, the    M6 straps, 10 shapes,
+       whole die height                                              joined to the top's M7
+VSS    25 vertical M7 straps beside the VDD straps, same width and   M6 straps, 10 shapes,
+       pitch                                                         joined to the top's M7
+=====  ============================================================  =========================
+
+The power below is from the sign-off runs of top-route-7 (run top-route-7b) and lane-eco-2
+(run lane-eco-2-final) at TT, 0.7 V, on the bench's sustained workload with a read latency
+of 180 ns. The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+=====================================  ==========  ===========
+figure                                 top         one lane
+=====================================  ==========  ===========
+total on VDD (returned on VSS)         191.4 mW    37.79 mW
+of which macros                        181.7 mW    26.06 mW
+of which the level's own clock tree    4.45 mW     5.71 mW
+leakage                                1.10 mW     0.60 mW
+mean supply current                    273 mA      54 mA
+=====================================  ==========  ===========
+
+The top's total counts each lane at 37.79 mW, and its macro power contains the four lanes.
+The specification limits the static IR drop to 2% of the supply, shared as 1% for the lane
+and 1% for the top. The figures below are taken with ideal supplies at each level's pins,
+so the drop inside the block at a lane's worst node is the sum of the two levels.
+
+=====  ==========================  ==========================  ===========
+net    top (top-route-7)           lane (lane-eco-2)           sum
+=====  ==========================  ==========================  ===========
+VDD    1.695% (11.9 mV), u_lane3   0.570% (3.99 mV)            2.27%
+VSS    1.918% (13.4 mV), u_lane3   0.787% (5.51 mV)            2.71%
+=====  ==========================  ==========================  ===========
+
+The chip's own grid must therefore keep its drop to the block's M7 pins within the chip's
+budget less these shares. The top's figures miss its 1% and stand on the pending list.
+
+Scan
+----
 
 ``test_mode`` is held at 1 for scan and at 0 in functional use. With ``test_mode`` at 1 the
 dividers' clock gates pass every edge and all clocks of the block are ``clk_core``. The
 shift clock is applied at ``clk_core`` and at ``cfg_clk`` at up to 100 MHz, and ``scan_en``
-selects shift. The budget of the scan ports applies in shift mode. ``scan_in`` and
-``scan_out`` carry 20 chains, 4 for the top's flops and 4 for each lane, in the bit order
-given in the interface document (Test and scan ports). Each chain stays within one partition
-and one group of clock leaves, and the chain lengths come from the scan insertion of each
-level.
+selects shift. Each chain stays within one partition and one group of clock leaves. The
+lengths below are those of the final netlists of top-route-7 and lane-eco-2, as
+``make scan-flush`` counted them. An inverted chain returns the complement of the bit
+shifted in.
+
+============================  =========  ========  ==========  ========
+``scan_in`` and ``scan_out``  partition  leaves    flops       inverted
+============================  =========  ========  ==========  ========
+bit 0                         top        clk_core  20          no
+bits 1 and 2                  top        clk_half  2,918 each  no
+bit 3                         top        cfg_clk   340         no
+bit 4 + 4L                    lane L     clk_core  3,072       no
+bit 5 + 4L                    lane L     clk_half  1,567       yes
+bit 6 + 4L                    lane L     clk_qtr   134         no
+bit 7 + 4L                    lane L     cfg_clk   643         yes
+============================  =========  ========  ==========  ========
+
+The longest chain needs 3,072 shift cycles.
+
+Estimates
+---------
+
+The ``fakeregfile_128x64`` macro has a typical Liberty view only, which every corner reads
+with a derate of 10% on its cell delays. Every figure that includes a macro is therefore
+an estimate at every corner: timing on the stage-1 read and the read buffer paths, the
+clock figures whose extreme pin is a macro clock pin (the top's ``clk_core`` latency and
+skew, and the worst half-to-core crossing of both levels), the lane's timing views on those
+paths, and the macro power, which comes from the macro's Liberty, with the power totals and
+the IR drop that include it.
+
+Crossing skew
+-------------
+
+``make lane-crossing-report`` and ``make top-crossing-report`` measure, at SS and FF in both
+modes, the launch-to-capture difference of clock arrival on every register pair between
+``clk_core`` and a divided clock, and at the top also between a lane's divider and the
+top's. The lane is measured alone from its final database, and the top flat with its four
+lanes. Each report ends in one verdict line, and each class is held to the bound of the
+Penghu-CT specification (Clock tree) in every mode and at both corners. The worst
+differences of lane-eco-2 and top-route-7 in mode func are given below, as capture less
+launch. Shift gives the same figures at the lane, and at the top it adds 316 pairs from the
+top's clk_half to the lanes' clk_core (126.1 ps at SS).
+
+=======================  ============  ===========  ===========  ===========
+class                    bound         lane SS      top SS       top FF
+=======================  ============  ===========  ===========  ===========
+clk_core to clk_half     80 ps         -53.6 ps     86.9 ps      59.3 ps
+clk_half to clk_core     80 ps         57.5 ps      62.7 ps      53.9 ps
+clk_core to clk_qtr      80 ps         -59.9 ps     -117.9 ps    -63.1 ps
+clk_qtr to clk_core      80 ps         53.0 ps      60.0 ps      41.7 ps
+lane divider to top's    100 ps                     138.9 ps     77.7 ps
+top divider to lane's    100 ps                     -123.8 ps    -72.6 ps
+=======================  ============  ===========  ===========  ===========
+
+The lane meets every bound at both corners (at FF its worst is -51.9 ps). The top misses
+four classes at SS, on the reset flops of ``u_reset_ctrl`` into divided flops and on the
+links of lane 3, and the misses stand on the pending list.
+
+Checking the hand-off
+---------------------
+
+``make handoff-check`` fails unless every handed-off file matches its manifest row, each
+level's database and GDS are those that its sign-off configuration names and that its
+sign-off run recorded as read, the lane views that the top's sign-off read and those named
+in the top's flow logs are the handed-off ones, and the lane abstract stored in the top's
+database equals the handed-off lane LEF.
+
+Open items
+----------
+
+The top is not signed off. Each miss stands in the project's pending list with its figure,
+and the list is repeated here as it stands for top-route-7 and lane-eco-2.
+
+=====================  =====================================================================
+item                   figure
+=====================  =====================================================================
+top setup and hold     setup -310.4 ps at SS on 40 endpoints (u_top_regs to u_wr_arbiter);
+                       hold -22.8 ps at FF on 43 endpoints and -20.0 ps at SS on 9, in both
+                       modes
+top slew and           slew up to 1.99 ns on 222 pins and capacitance up to 99.9 fF on 2
+capacitance            pins at SS, on the long routes round the lanes
+top IR drop            1.695% (VDD) and 1.918% (VSS) against the top's 1%, at u_lane3
+top run record         no passing whole run of the top to record yet
+clock insertion        passes at both levels (lane clk_core 320.4 ps, top clk_core 512.9 ps,
+                       top clk_half 583.7 ps at SS)
+clock skew             lane clk_core 74.8 ps of 80; across the hierarchy clk_core 102.2 ps
+                       of 100
+crossing skew          lane core to divided 59.9 ps (SS) of 80; across the hierarchy core to
+                       divided 117.9 ps of 80 and lane divider to top divider 138.9 ps of
+                       100
+flat timing            top setup -310.4 ps at SS; hold -22.8 ps (top), -17.3 ps (links) and
+                       -5.7 ps (``clk_align``) at FF in func, -31.9 ps at FF in shift
+IR drop per rail       lane 0.79% of 1%, top 1.918% of 1%, so the sum misses 2%
+divider loop latency   the lane's SDC models the loop as 34 ps (SS) and 16 ps (FF), the
+                       routed lane measures 59.8 and 30.3 ps
+lane utilization       58.3% routed against 56% within 2 (lane-eco-2)
+final report corners   the flow's two-corner report of the top is not used, and
+                       ``make final-timing`` times one mode and corner a session
+=====================  =====================================================================

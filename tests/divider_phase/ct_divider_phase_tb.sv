@@ -93,8 +93,16 @@ module ct_divider_phase_tb;
   logic [4:0] half;
   logic [4:0] qtr;
 
+`ifdef NETLIST
+  // the final netlists keep the divided clock nets by name, with the top's flattened
+  assign half = {dut.\lane_clk_half[3] , dut.\lane_clk_half[2] , dut.\lane_clk_half[1] , dut.\lane_clk_half[0] ,
+                 dut.clk_half};
+  assign qtr = {dut.\lane_clk_qtr[3] , dut.\lane_clk_qtr[2] , dut.\lane_clk_qtr[1] , dut.\lane_clk_qtr[0] ,
+                dut.\u_clk_div/clk_qtr };
+`else
   assign half = {dut.lane_clk_half, dut.clk_half};
   assign qtr = {dut.lane_clk_qtr, dut.u_clk_div.clk_qtr};
+`endif
 
   function automatic string phases();
     string text;
