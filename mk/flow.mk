@@ -255,10 +255,19 @@ $(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/repair.tcl \
   REPAIR_PARASITICS=$(or $(7),placement) CORNERS=$(5) run
 endef
 
+# With TOP_CTS_HOLD = 0 hold is left to the repair after global routing, where
+# the tree has been balanced on the routes: placement's estimate had the lanes'
+# pins up to 94 ps late (top-route-9).
+TOP_CTS_HOLD ?= 1
+
 top-repair:
+ifeq ($(TOP_CTS_HOLD),1)
 	$(call top_repair_step,2,func,hold,4_1_cts.odb,fast)
 	$(call top_repair_step,3,shift,hold,4_2_repair.odb,fast)
 	$(call top_repair_step,4,func,setup,4_3_repair.odb,slow)
+else
+	$(call top_repair_step,4,func,setup,4_1_cts.odb,slow)
+endif
 	cp $(TOP_RESULTS)/4_4_repair.odb $(TOP_RESULTS)/4_cts.odb
 
 # Repair again after global routing, from the routes' parasitics, in the same
@@ -266,7 +275,7 @@ top-repair:
 # In top-route-6, routed without it, buffers sized for placement's estimate
 # drove nets that routing had made long (2.6 ns of slew, 440 ps of setup).
 define top_grt_repair
-$(if $(filter 1,$(TOP_CLOCK_BALANCE)),$(top_clock_balance),cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt.odb)
+cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt.odb
 $(call top_repair_step,2,func,design setup,5_1_1_grt.odb,slow,5_1,global_routing)
 $(call top_repair_step,3,func,hold,5_1_2_repair.odb,fast,5_1,global_routing)
 $(call top_repair_step,4,shift,hold,5_1_3_repair.odb,fast,5_1,global_routing)
@@ -275,16 +284,17 @@ endef
 
 TOP_GRT_REPAIR ?= 1
 
-# The tree balanced again on the global routes (flow/ct_top/clock_balance.tcl)
-# ahead of the repairs, with TOP_CLOCK_BALANCE = 1.
+# With TOP_CLOCK_BALANCE = 1 the tree is balanced again on a global route
+# (flow/ct_top/clock_balance.tcl) ahead of the global route stage, which
+# routes its edits. It reads the repaired tree, so it can run again.
 TOP_CLOCK_BALANCE ?= 1
 define top_clock_balance
-$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/clock_balance.tcl RUN_LOG_NAME_STEM=5_1_1_clock_balance \
-  BALANCE_INPUT=5_1_grt.odb BALANCE_OUTPUT=5_1_1_grt.odb CORNERS=slow run
-test -f $(TOP_RESULTS)/5_1_1_grt.odb
+$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/clock_balance.tcl RUN_LOG_NAME_STEM=4_5_clock_balance \
+  BALANCE_INPUT=4_4_repair.odb BALANCE_OUTPUT=4_cts.odb CORNERS=slow run
 endef
 
 top-grt:
+	$(if $(filter 1,$(TOP_CLOCK_BALANCE)),$(top_clock_balance))
 	$(top_lane_abstract)
 	$(TOP_BACK_END) do-5_1_grt
 	$(if $(filter 1,$(TOP_GRT_REPAIR)),$(top_grt_repair))
