@@ -6,7 +6,10 @@ only the requirements and the plan to go on. Each finding below was shown with a
 failing case, and the plan was fixed before the RTL was written. A second review of the
 protocol as fixed for the RTL found the six cases S1 to S6. The divider was changed from
 registered outputs to clock gates once the top's memory path had been written, and that
-change of the architecture is D1. Bench runs are named as
+change of the architecture is D1. The outline and the clock budget re-planned at RTL freeze
+(the specification's sections Floorplan and Clock tree) were reviewed in the same way, from
+the requirements, the limits and those sections alone, and that review found F1 to F15.
+Bench runs are named as
 ``test=NAME`` of the top-level testbench (``ct_top_tb``). Timing and layout findings name
 the script or sign-off run that covers them and the stage of the flow that runs it.
 
@@ -208,3 +211,120 @@ it costs margin or makes a figure unreliable.
      - The reset-window check of every bench run (``axi_bready`` and ``axi_rready`` low
        through X+1 and high from X+2), and the divider phase simulation
        ``tests/divider_phase/run``.
+   * - F1
+     - The top's clk_core registers against a lane's clk_qtr registers were budgeted at 72 ps
+       of the 80 ps crossing limit, with the lane feed taken as exact. A feed 4 ps early
+       after routing, or a rebuilt lane whose earliest clk_qtr register is 4 ps earlier,
+       gives 81 ps.
+     - serious
+     - The budget is balanced again on the global routes, and the crossing is measured on the
+       extracted layout, not taken from the budget.
+     - ``make hier-clock-report`` (crossing_core_divided, clk_core to laneN_clk_qtr) at SS on
+       lane-route-9 and top-route-9.
+   * - F2
+     - The budget's ranges would put the top's clk_half registers against a lane's clk_core
+       registers at up to 94 ps, and a lane's clk_qtr against the top's clk_half at up to 92
+       ps, if either class had flop pairs.
+     - serious
+     - Neither class has a timed flop pair: the links run between divided clocks, and the top
+       reaches a lane's clk_core and clk_qtr registers only from its own clk_core reset and
+       alignment registers.
+     - The pair counts of ``make hier-clock-report``, which list every launch and capture
+       class with its pairs (top-route-7 and top-route-9).
+   * - F3
+     - Delays can only be added, so the latest group sets the target, and a top clk_half tree
+       as late as top-route-7's (498 to 580 ps) would carry the lanes' clk_core registers to
+       593 ps or more, near the 600 ps insertion limit.
+     - moderate
+     - The divider gates are tapped through a chain of delay buffers, which the balancing on
+       the global routes shortens as well as lengthens, so the top's clk_half registers move
+       either way and only the top's clk_core registers and the lanes set the target.
+     - The balancing step's log (the chain added or removed) and insertion_clk_core of ``make
+       hier-clock-report`` on top-route-9.
+   * - F4
+     - The tolerances of the top's groups are not produced by any step, since the balancing
+       moves whole groups and never narrows the spread inside one, and the text named no
+       corner for it. top-route-7's top clk_half spread was 82 ps.
+     - moderate
+     - Balancing is at SS in mode func. The spread inside a group is the tree builder's and
+       is measured, not set.
+     - Arrival per group at SS and FF on the extracted top-route-9, with skew and crossing
+       figures of ``make hier-clock-report``.
+   * - F5
+     - Inside a lane, clk_core against clk_qtr could differ by 106 ps if the extremes of the
+       two ranges met on one path.
+     - moderate
+     - The crossing limit is judged on timed flop pairs only, not on the ranges.
+     - crossing_skew of ``make lane-clock-report`` at SS and FF on lane-route-9.
+   * - F6
+     - The lane figures that the top is built round come from a narrower lane, the view's
+       latency figure was not named, and the lane SDC's loop latency was an estimate.
+     - moderate
+     - The top's tree reads the middle of the view's minimum and maximum clock-tree paths of
+       the routed lane's own view. The lane SDC's loop latency is the extracted loop, checked
+       within 2 ps by the lane clock report.
+     - loop_error and the insertion and skew figures of ``make lane-clock-report`` on lane-
+       route-9, and the top's tree log on its final views.
+   * - F7
+     - Hold on the lane-to-top write links was not budgeted, although the top may capture up
+       to 64 ps after a lane launches, and lane 0's links are short.
+     - moderate
+     - The arrivals are balanced first and hold repair takes what remains. The hold buffers
+       added after global routing are counted.
+     - Sign-off hold at FF and SS in both modes on top-route-9, and the hold-buffer counts of
+       its repair logs.
+   * - F8
+     - With a minimum input delay of zero at every input pin, each input would need 300 ps of
+       hold padding at FF.
+     - moderate
+     - Not a fault of the design: the top's SDC references every input and output delay to
+       the mean clock arrival at its port registers, so the budgets follow the tree.
+     - Sign-off's port budget and hold checks on top-route-9.
+   * - F9
+     - The budget left out cfg_clk, which clocks the ring in the top and in every lane and
+       has the same skew limits.
+     - moderate
+     - cfg_clk has no divided clock and crosses only through synchronizers. Its skew across
+       the hierarchy is measured against 100 ps.
+     - skew_cfg_clk of ``make hier-clock-report`` (55.3 ps in top-route-7) on top-route-9.
+   * - F10
+     - The north pin row's stated density does not add up to its width, so two engineers
+       would draw different pin maps.
+     - minor
+     - The pin map is the one that the footprint script draws, with each data bit in its link
+       column.
+     - The floorplan check's pin sides and columns on every placed top.
+   * - F11
+     - The macros' stated 1.08 um gap below the north edge is 22.5 M4 pitches, so the macros'
+       pins could stand half a track off the grid.
+     - minor
+     - The macro row is placed on the 0.048 um grid at least 1.08 um below the edge.
+     - Detailed routing of the top with no pin-access error, and the floorplan check's macro
+       edge gap.
+   * - F12
+     - The rule that no cell other than buffers stands in a channel would exclude taps, ties
+       and antenna diodes.
+     - minor
+     - The check passes taps, end caps, fill, buffers, inverters and delay cells, and fails
+       on any other cell, ties and diodes included. The flow places neither in a channel.
+     - ``make final-checks`` on top-route-9.
+   * - F13
+     - The strip height was chosen, not derived from a capacity.
+     - moderate
+     - The height is derived from the strip's measured horizontal demand: the band under the
+       macros needs 3.24 um more at 60% of the raw tracks, and the outline gives 15.1 um.
+     - The run record of the strip demand on top-route-7, and global-route overflow and
+       detours on top-route-9.
+   * - F14
+     - The utilization band and the stage it is judged at were not stated, and a placed lane
+       checked against 56% would fail at about 52%.
+     - moderate
+     - The routed lane is held to 56% within 2 points and the placed lane to 52% within 2,
+       the routed target less what the tree, port and hold buffers added.
+     - The floorplan check in CI on the placed lane (52.2% for the lane of 252 um), and
+       ``make final-checks`` on lane-route-9.
+   * - F15
+     - Some history figures of the floorplan section did not agree with each other.
+     - minor
+     - The text was corrected from the run records.
+     - None needed.

@@ -558,34 +558,53 @@ flow's floorplan check fails on any other cell found in a channel.
 
 The lane's size follows from its area at 56% utilization. Utilization is the area of the
 standard cells, taps and macros over the lane's core area, before fill. The core is inset
-from the lane's outline by 0.54 um at the sides and 0.27 um at top and bottom. The width
-is kept at the plan's 242.0 um, and the height is set in whole rows of 0.27 um so that
-both the placed and the routed lane stay within 2 points of 56%. The first height, set
-from the placed area, gave 56.3% placed but 59.5% once hold repair had added 2,180
-buffers. At RTL freeze the height was set again from the routed area of 5,225 um², to 142
-rows. The lane of the second full pass (lane-route-7) measures 54.3% placed and 58.3%
-routed, 0.3 point over the band, which stays open.
+from the lane's outline by 0.54 um at the sides and 0.27 um at top and bottom. The height
+is 142 rows (38.34 um), which the stage-1 macros and the rows round them set, and the
+width is sized from the routed area. lane-eco-2, at 242.0 um, routed at 58.3% with
+5,308 um² of cells, taps and macros, 0.3 point over the band. At 252.0 um the same area
+gives 56.0% of the 250.92 x 37.80 um core. The lane is widened rather than heightened,
+because a taller lane would take rows from the strip, while the width only narrows
+margins that the link columns (218 um) do not use. The outline of 252.0 x 38.34 um
+(9,662 um²) is within the specification's 9,800 um². The tree, port and hold buffers
+added 4 points to lane-eco-2 between placement and routing, so the placed lane is held to
+52% within 2 points, and the routed lane to 56% within 2.
 
 The channel under lane 3 exists because that lane's ring, scan and test pins lie on its
-south edge, where the top had no room to reach them. The die's width follows from its
-height at 1.2:1, and the strip is as tall as the lanes and channels leave. With side
-channels of 6.48 um and a strip of 41.6 um, the top's global route overflowed on M3 and M4
-across the strip (11,865 tracks). The wider die leaves a 50.2 um strip and cut that to
-1,679.
+south edge, where the top had no room to reach them. The lane stack with its channels is
+172.26 um tall (the 4.32 um channel, three lane pitches of 43.2 um and lane 0's 38.34 um), and the die is as wide as
+a lane and two side channels of 12.96 um, 277.92 um. The strip takes the rest of the
+height. With side channels of 6.48 um and a strip of 41.6 um, the top's global route
+overflowed on M3 and M4 across the strip (11,865 tracks). With a 50.2 um strip
+(top-route-7) it routed, but global routing sent nets of the strip round the lanes
+through the side channels, because the strip had no horizontal capacity left: one net
+with an 87 um bounding box was routed about 700 um, and setup missed by 310 ps at SS.
+The strip's horizontal demand was measured on top-route-7 by net class (run records,
+top strip demand). Across the whole strip M4 and M6 were only about 25% used, but the worst
+10 um column under the macros, over the settings registers and the middle of the write
+arbiter, took 71% of the M4 and 69% of the M6 tracks in the global routes. The global
+router derates M2 to M6 by 0.25, so a margin of 80% of what it sees is 60% of the raw
+tracks, and at that margin the band under the macros needs 3.24 um (12 rows) more. M2 is
+left out of that sum because the global router puts no horizontal wire on it there. The
+height is set to 237.6 um (880 rows, 110 steps of the 2.16 um grid), which leaves a strip
+of 65.34 um, 15.1 um more than before. That is more than the measured need, because the
+detours followed local hot spots that a column's average understates, and the outline
+still lands two grid steps inside the aspect limit: 1.170:1 and 66,034 um², within the
+specification's 68,000 um² and 1.15 to 1.25. Nearly all of the gain is in free rows under
+the read-buffer macros, whose 33.6 um height is unchanged.
 
-===============================  =========================  ===========================
-figure                           first placement             as set in the flow
-===============================  =========================  ===========================
-lane outline                     242.0 x 35.64 um            242.0 x 38.34 um
-lane utilization                 58.5%                       54.3% placed, 58.3% routed
-die                              250.64 x 203.04 um (1.23)   267.92 x 222.48 um (1.204)
-channels between lanes           5.4 um                      4.86 um
-channel under lane 3             none                        4.32 um
-side channels                    4.32 um                     12.96 um
-top strip height                 38.88 um                    50.22 um
-top strip utilization            not measured                49.2% placed, 51.3% routed
-top logic cells in channels      12,713                      0 (1,092 buffers placed, 1,342 routed)
-===============================  =========================  ===========================
+===============================  ==========================  ==========================  ==========================
+figure                           first placement             top-route-7                 as set in the flow
+===============================  ==========================  ==========================  ==========================
+lane outline                     242.0 x 35.64 um            242.0 x 38.34 um            252.0 x 38.34 um
+lane utilization                 58.5%                       54.3% placed, 58.3% routed  56% routed, by design
+die                              250.64 x 203.04 um (1.23)   267.92 x 222.48 um (1.204)  277.92 x 237.60 um (1.170)
+channels between lanes           5.4 um                      4.86 um                     4.86 um
+channel under lane 3             none                        4.32 um                     4.32 um
+side channels                    4.32 um                     12.96 um                    12.96 um
+top strip height                 38.88 um                    50.22 um                    65.34 um
+top strip utilization            not measured                49.2% placed, 51.3% routed  see the run records
+top logic cells in channels      12,713                      0                           0
+===============================  ==========================  ==========================  ==========================
 
 Inside a lane the data flows from west to east. The ``bf_*`` pins and the four stage-1
 macros sit at the west end, the macros flush with the south edge in two facing pairs with
@@ -631,35 +650,77 @@ macro.
 Clock tree
 ----------
 
-The ``clk_core`` pin sits at the middle of the north edge. All registers of the clk_core
-family, in the top and in the lanes, have one target arrival from that pin. The top reaches
-each lane's ``clk_core`` pin earlier than that target by the lane's pin-to-register
-latency, taken from the lane's timing view, and delays the top's leaves to the target. The
-divided trees start at the outputs of the divider's clock gates. The gates' clock pins are
-tapped early from the tree, and the clk_core leaves are delayed to match the gate's delay,
-because core-to-half and core-to-quarter paths lose setup if that delay is left alone and
-fail hold at the fast corner if it is overcorrected. The top's divider is tapped at the
-same point of the tree as a lane's. The SRAM clock pins hang on the register tree.
+The ``clk_core`` pin sits at the middle of the north edge. Every register of the clk_core
+family (clk_core, clk_half and clk_qtr, at the top and in the lanes) is built to one target
+arrival from that pin, at each corner. The budget is put together from the lane's own
+insertion, the top's feed to each lane's ``clk_core`` pin, the top's clk_core tree, and
+each divider with the tree behind it.
 
-The target arrival is derived from the farthest lane. The estimates are slow-corner delays
-from the kit's RVT Liberty tables and the platform's layer RC.
+The lane's insertion is fixed once the lane is routed, and the top is built round it. Its
+pin-to-register latency is taken from the lane's timing view, which the top's tree
+builder also reads, and its spread from the lane's clock report. The figures below are
+those of lane-eco-2, the last routed lane. The rebuilt lane is held to them by its own
+clock report.
 
-============================================================  ========
-step                                                          estimate
-============================================================  ========
-trunk to lane 3's clk_core pin, 174 um on M7, five BUFx12f    150 ps
-lane pin to the clock gates' clock pins                       20 ps
-clock gate, clk_core to gated clock (6 fF, 40 ps slew)        45 ps
-loop wire through the top                                     5 ps
-divided tree, three levels                                    120 ps
-arrival at lane 3's divided leaves                            340 ps
-============================================================  ========
+=============================================  ===================  ===================
+lane, clk_core pin to its registers            SS, mean (range)     FF, mean (range)
+=============================================  ===================  ===================
+clk_core registers and stage-1 macros          266 ps (246 to 320)  164 ps (148 to 205)
+clk_half registers, through the divider        257 ps (242 to 273)  150 ps (140 to 165)
+clk_qtr registers, through the divider         222 ps (214 to 228)  137 ps (127 to 143)
+=============================================  ===================  ===================
 
-The target arrival is 500 ps at the slow corner for all clk_core, clk_half and clk_qtr
-registers. It leaves 160 ps over the estimate for the spread of the tree and stays 100 ps
-inside the insertion limit of 600 ps for clk_core and 200 ps inside 700 ps for the divided
-clocks. With the estimated lane latency of 190 ps the top drives the lane pins at about
-310 ps. The measured figures come from the clock-tree and skew runs.
+The target arrival T is 490 ps at SS and 300 ps at FF, for the mean arrival of each
+group of registers. It is the lane's clk_core mean on top of a feed P of 224 ps at SS
+(136 ps at FF), which the top can reach at every lane from the pin with margin. The
+budget is as follows.
+
+=============================================  ===========  ===========  ==============
+step                                           SS           FF           tolerance
+=============================================  ===========  ===========  ==============
+top, pin to each lane's ``clk_core`` pin (P)   224 ps       136 ps       13 ps, half a
+                                                                         delay buffer
+lane registers                                 P + lane     P + lane     the lane's own
+                                                                         spread
+top clk_core registers                         T = 490 ps   T = 300 ps   20 ps
+top divider, its gates' clock pins             T - 45 ps    T - 30 ps    as the tree
+                                               - clk_half   - clk_half   allows
+                                               tree         tree
+top clk_half registers and read-buffer macros  T = 490 ps   T = 300 ps   40 ps SS,
+                                                                         25 ps FF
+=============================================  ===========  ===========  ==============
+
+At the middle of each tolerance the targets are met with margin at SS. Between the top's
+clk_core registers and a lane's clk_qtr registers (the reset and alignment registers) the
+difference is T - (P + 214) = 52 ps. Between a lane's clk_half registers (466 to 497 ps)
+and the top's (450 to 530 ps) it is at most 64 ps, and between the top's clk_core and
+clk_half registers 60 ps. clk_core spans 470 to 544 ps across the hierarchy, a skew of
+74 ps, and its latest register is 56 ps inside the insertion limit. The tolerances add
+up against the crossing limit in one case only: with a lane fed 13 ps early and the
+top's clk_core registers 20 ps late, the top's clk_core against that lane's clk_qtr
+registers reaches 85 ps, over the 80 ps limit. The crossing is therefore measured on the
+extracted layout, pair by pair, and not taken from the budget.
+
+The tree is built in three steps. The tree builder balances the top's clk_core registers
+against the lanes, which it takes as macro sinks with the latency of their view. The
+step after it (flow/ct_top/post_cts.tcl) first matches the four lane pins one by one, then
+delays the top's clk_core registers, the lanes, or the top's divider gates until all three
+groups meet the latest of them, on placement's estimate of the wires. The same step runs
+again once the tree stage's repairs are done, on a global route of its own
+(flow/ct_top/clock_balance.tcl), because placement's estimate was off by up to 94 ps: in
+top-route-9 the lanes' pins came out at 420 to 443 ps against 488 ps estimated. There the
+divider gates' chain is shortened or lengthened, the lanes and the top's clk_core registers
+are delayed, and the global route stage that follows routes the edits. The chain's buffer
+(26 ps at SS) sets the step, so each group lands within 13 ps of the target. Clock nets are
+routed on M4 to M7 without the tree's non-default rule. Hold repair then takes only what the arrivals leave.
+
+The divided trees start at the outputs of the divider's clock gates. The gates' clock pins
+are tapped early from the tree, because core-to-half and core-to-quarter paths lose setup
+if the gate's delay comes on top of the clk_core arrival and fail hold at the fast corner
+if it is overcorrected. The SRAM clock pins hang on the register tree. The estimates of the
+first plan gave a target of 500 ps, and top-route-7 measured the lanes' pins at 160 to
+186 ps and the top's clk_half registers at 498 to 580 ps, 123 ps after the lanes' clk_half
+registers. The budget above replaces that target.
 
 ============================================================  ========
 clock target                                                  limit
