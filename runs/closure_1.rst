@@ -52,9 +52,9 @@ fails on the lane's utilization (58.3% against 56% within 2), and
 hier-clock-report on the crossing skews (142.5 and 153.2 ps). A step marked
 ``pass`` ran to completion and its script's own verdict passed or, for
 final-timing and flat-timing, its reports were written; their figures are
-those of lane-route-7 and top-route-6 in ``full_pass_2.rst``. The clone had
-no ``../shared`` beside it, so sign-off's lock check was not applicable in
-these two runs; CI runs it.
+those of lane-route-7 and top-route-6 in ``full_pass_2.rst``. In the clone
+sign-off's lock check found no locked limits to compare, so it was not
+applicable in these two runs; CI runs it.
 
 Lane: post-route repair
 -----------------------
