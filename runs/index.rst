@@ -49,6 +49,10 @@ top-route-8     ct_top  6_final       -440.0  -17,820    -79.4  2,395    0     4
 lane-eco-1      ct_lane 6_final       +40.2   0          +2.4   0        n/a   4,135.7     27,649  58.3%
 lane-eco-2      ct_lane 6_final       +37.5   0          +2.9   0        0     4,135.9     27,649  58.3%
 top-route-7     ct_top  6_final       -310.4  -8,323     -22.8  2,242    0     5,043.3     34,168  74.8%
+lane-route-9    ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
+top-place-10    ct_top  5_1 (probe)   +227.3  0          n/a    200      n/a   n/a         n/a     n/a
+top-route-9     ct_top  6_final       +168.5  0          -3.2   255      0     4,874.5     31,859  69.6%
+top-route-9b    ct_top  5_1           +165.6  0          -22.4  300      n/a   n/a         n/a     n/a
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -95,6 +99,13 @@ lane-eco-1      6c0e5c1, lane-route-7 through flow/eco.tcl before        closure
 lane-eco-2      6c0e5c1, lane-route-7 through flow/eco.tcl of 8f5a704    closure_1.rst
 top-route-7     6c0e5c1, with the flow of 858ceb2, on lane-route-7's     closure_1.rst
                 views and lane-eco-2's GDS
+lane-route-9    6c0e5c1, with the flow of 558aff5                        closure_2.rst
+top-place-10    6c0e5c1, global route of the new outline on the placed   closure_2.rst
+                lane's views, no clock tree
+top-route-9     6c0e5c1, with the flow of db449a7, on lane-route-9's     closure_2.rst
+                final views and GDS
+top-route-9b    6c0e5c1, top-route-9's tree with TOP_CTS_HOLD = 0,       closure_2.rst
+                to global routing
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -135,3 +146,11 @@ lane-route-8 and top-route-8 are the two levels of make-signoff-1, one
 ``make signoff`` from a clean clone. lane-eco-1's DRC is left blank: its
 router ended with no violation, but sign-off's routing check found the
 router's patches missing (``closure_1.rst``).
+
+lane-route-9 and top-route-9 were built from an empty work folder by their make targets,
+stage by stage, at eight threads. top-place-10 is a global route of the new outline's
+placement on the placed lane's views, with ideal clocks, and top-route-9b stopped after its
+repairs at global routing; their figures are the flow's own, at SS for setup and FF for
+hold, and their overflow is CUGR's at the end of the stage. The pictures
+``ct_lane_final.png`` (lane-route-9) and ``ct_top_final.png`` (top-route-9) are drawn from
+the final GDS.
