@@ -64,7 +64,28 @@ remove_fillers
 foreach kind $::env(ECO_KINDS) {
   switch $kind {
     design {
+      # Held by case analysis in func, test_mode and scan_en were left out of
+      # the repair, and the test enables of the top's divider gates kept 0.78 ns
+      # of slew (top-route-9), which sign-off judges in every mode.
+      # The gates themselves are dont_touch, which also bars a buffer ahead
+      # of their pins, so that is lifted for the repair.
+      set gates [lmap inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || ![$inst isDoNotTouch]} continue
+        set inst
+      }]
+      foreach inst $gates {
+        $inst setDoNotTouch 0
+      }
+      if {$::env(ECO_MODE) eq "func"} {
+        unset_case_analysis [get_ports {test_mode scan_en}]
+      }
       repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+      if {$::env(ECO_MODE) eq "func"} {
+        set_case_analysis 0 [get_ports {test_mode scan_en}]
+      }
+      foreach inst $gates {
+        $inst setDoNotTouch 1
+      }
     }
     hold {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose

@@ -302,9 +302,12 @@ top-grt:
 # Post-route repair of the routed and filled top (flow/eco.tcl), one mode
 # and corner a session, the last session routing every changed net. The
 # result takes the place of 5_route.odb for the finish stage.
-TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_SLEW_MARGIN ?= 5
-TOP_ECO_CAP_MARGIN ?= 5
+# The whole level is routed again after the repair, which gave 101 other
+# nets over the slew limit in top-route-9 at a margin of 5%, so the margin
+# covers that change.
+TOP_ECO_HOLD_MARGIN ?= 8
+TOP_ECO_SLEW_MARGIN ?= 20
+TOP_ECO_CAP_MARGIN ?= 20
 
 # $(1): step, $(2): mode, $(3): repairs, $(4): input, $(5): corner, $(6): route
 define top_eco_step
