@@ -149,3 +149,43 @@ with every pin in the strip, 162 are routed over twice their half-perimeter (677
 top-route-7) and none leaves the strip (17). M4 is 21.9% used under the macros (36.1%)
 and M6 18.9%, and the worst 10 um column under the macros is at 37.7% on M4 and 39.5% on
 M6 (71% and 69% in top-route-7's global routes).
+
+top-route-10
+------------
+
+top-route-10 is top-route-9's routed and filled database (``5_3_fillcell.odb``) through
+the post-route repair of d8aedc5 and the final stage, in a copy of its work folder. The
+repair's margins went from 5% to 20% on slew and capacitance and from 5 to 8 ps on hold,
+and its slew repair now sees test_mode, scan_en and the divider gates, which case analysis
+and dont_touch had kept from it. The first try stopped on the gates::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_clk_div/u_half_gate/u_gate/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net test_mode
+
+so the gates' dont_touch is lifted for the slew repair alone. The repair then found 256
+nets at the wider margin, resized 113 cells, inserted 103 buffers on 147 nets and 97 hold
+buffers, and routed the level again with no router violation.
+
+=============================================  ==============  ==============
+figure (sign-off)                              top-route-9     top-route-10
+=============================================  ==============  ==============
+setup, SS, func                                +168.5 ps       +168.7 ps
+hold, FF, both modes                           -3.2 ps         +5.8 ps
+hold, SS                                       +17.1 ps        +27.7 ps
+slew misses at SS / capacitance misses         101 / 3         71 / 1
+test enables of the divider gates              0.78 ns         within limit
+clock pin slew at TT                           77.1 ps, 14     77.2 ps, 11
+cells placed                                   31,859          31,973
+=============================================  ==============  ==============
+
+The whole sign-off run (folder ``top-route-10``) ends in SIGNOFF FAIL with 25 checks
+passing. Its slack check failed only because the pending list still held top-route-9's
+hold row ("nothing fails under the pending row ct_top:slack: remove the row"), which is
+now removed. Of the 71 slew misses, 28 are D pins of ``u_wr_arbiter/link_data`` captures
+from lanes 1 to 3, at the end of the repeated M7 links over the lanes.
+
+Flat timing on lane-route-9 and top-route-10 meets setup in both modes and hold in mode
+func (0.0 ps inside the lanes, +5.2 ps on the links, +5.8 ps at the top). In shift, hold at
+FF misses by 6.0 ps at the top on ``u_wr_arbiter/axi_wdata[170]`` to its port, a path that
+sign-off's shift run meets. ``make hier-clock-report`` gives clk_core skew 104.7 ps of 100
+and the crossing skews 59.7 and 94.0 ps.

@@ -53,6 +53,7 @@ lane-route-9    ct_lane 6_final       +58.2   0          +0.05  0        0     4
 top-place-10    ct_top  5_1 (probe)   +227.3  0          n/a    200      n/a   n/a         n/a     n/a
 top-route-9     ct_top  6_final       +168.5  0          -3.2   255      0     4,874.5     31,859  69.6%
 top-route-9b    ct_top  5_1           +165.6  0          -22.4  300      n/a   n/a         n/a     n/a
+top-route-10    ct_top  6_final       +168.7  0          +5.8   255      0     4,896.5     31,973  69.6%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -106,6 +107,8 @@ top-route-9     6c0e5c1, with the flow of db449a7, on lane-route-9's     closure
                 final views and GDS
 top-route-9b    6c0e5c1, top-route-9's tree with TOP_CTS_HOLD = 0,       closure_2.rst
                 to global routing
+top-route-10    6c0e5c1, top-route-9's routed database through the      closure_2.rst
+                post-route repair of d8aedc5
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -152,5 +155,5 @@ stage by stage, at eight threads. top-place-10 is a global route of the new outl
 placement on the placed lane's views, with ideal clocks, and top-route-9b stopped after its
 repairs at global routing; their figures are the flow's own, at SS for setup and FF for
 hold, and their overflow is CUGR's at the end of the stage. The pictures
-``ct_lane_final.png`` (lane-route-9) and ``ct_top_final.png`` (top-route-9) are drawn from
+``ct_lane_final.png`` (lane-route-9) and ``ct_top_final.png`` (top-route-10) are drawn from
 the final GDS.

@@ -8,7 +8,7 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-![ct_top routed (top-route-9): the top strip with its eight read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7](runs/ct_top_final.png)
+![ct_top routed (top-route-10): the top strip with its eight read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7](runs/ct_top_final.png)
 
 ![ct_lane routed (lane-route-9)](runs/ct_lane_final.png)
 
@@ -20,16 +20,18 @@ that decided something are recorded in runs/.
 The lane is signed off: lane-route-9, the lane rebuilt at its new outline, passed a whole
 `signoff run` in both modes (SIGNOFF PASS, 28 checks, with its row in runs/signoff.csv),
 and every own script passes on it. The top is not signed off. Its whole run on
-top-route-9 ends in SIGNOFF FAIL with 25 checks passing: setup now passes, and the misses
-are 3.2 ps of hold on five endpoints, slew and capacitance on nets that the post-route
-repair's full route lengthened, clock slew on 14 clock pins at TT, and the static drop,
+top-route-10 ends with 25 checks passing and setup and hold met in both modes. The misses
+are slew on 71 pins and capacitance on one, on nets that the post-route repair's full
+route of the level lengthened, clock slew on 11 clock pins at TT, and the static drop,
 which is the solver's one-node model of a hardened block (a `tool:` row; the own check
-reads 0.655%). Across the hierarchy clk_core skew is 105.8 ps of 100. Every miss is in
-signoff/pending. The design is therefore not signed off.
+reads 0.655%). Its slack check fails only on the pending row of hold, which it no longer
+needs and which is now removed. Across the hierarchy clk_core skew is 104.7 ps of 100.
+Every miss is in signoff/pending. The design is therefore not signed off.
 
-The figures below are from lane-route-9 and top-route-9, built stage by stage by their
-make targets at eight threads on the flow of db449a7 (the lane on that of 558aff5), the
-top on the lane's final views and GDS. The RTL is that of 6c0e5c1. No `make signoff` has
+The figures below are from lane-route-9 and top-route-10, built stage by stage by their
+make targets at eight threads, the top on the lane's final views and GDS. top-route-10 is
+top-route-9 (flow of db449a7) through the post-route repair of d8aedc5, which is the
+flow of this commit; the lane is on the flow of 558aff5. The RTL is that of 6c0e5c1. No `make signoff` has
 run on this flow from a clean checkout; the last one (make-signoff-1, commit b554e74,
 152 minutes) reproduced lane-route-7 and top-route-6 to the last digit.
 
@@ -51,20 +53,20 @@ failing test. No run since the freeze called for one.
 | testbench `ct_top_tb`, seven runs (`make bench`), and the lane bench `ct_lane_tb` (stream, skips, drops, stray) | pass at both levels |
 | coverage (`make coverage`, in CI) | 100% of lines and branches at both levels |
 | mutants (`make mutants`, in CI) | bars met at both levels; ct_lane 30 of 30 caught, ct_top 30 of 30 and 19 of 20 control; the one survivor is proved invisible under the read-link protocol (`make rx-empty-proof`, in CI) |
-| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL and on the final netlists of lane-route-9 and top-route-9 |
+| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL and on the final netlists of lane-route-9 and top-route-10 |
 | lane through placement with its checks (`make ci-flow`) | pass, placed at 52.2% |
 | lane to GDS (`make lane-final`), views one corner a session (`make lane-final-views`) | lane-route-9: routed with no router violation |
 | whole `signoff run` of the lane | lane-route-9: SIGNOFF PASS, recorded in runs/signoff.csv |
-| top to GDS on the routed lane's views (`make top-final` or its stages) | top-route-9: routed with no router violation |
-| whole `signoff run` of the top | top-route-9: SIGNOFF FAIL, 25 checks pass (setup, drc, lvs, equiv, crossings, goals and levels among them); clocks fails, and ir, slack, electrical and record are open |
-| flat timing across the hierarchy (`make flat-timing`) | setup met; hold at FF misses by 3.2 ps (func) and 7.4 ps (shift) at the top; met inside the lanes and on the links |
-| clock figures across the hierarchy (`make hier-clock-report`) | crossing skews pass; clk_core skew 105.8 ps of 100 |
+| top to GDS on the routed lane's views (`make top-final` or its stages) | top-route-10: routed with no router violation |
+| whole `signoff run` of the top | top-route-10: SIGNOFF FAIL, 25 checks pass (drc, lvs, equiv, crossings, goals and levels among them) and setup and hold are met; slack fails on a stale pending row, since removed, and ir, clocks, electrical and record are open |
+| flat timing across the hierarchy (`make flat-timing`) | setup met in both modes, hold met in func; in shift one top output path misses hold by 6.0 ps at FF |
+| clock figures across the hierarchy (`make hier-clock-report`) | crossing skews pass; clk_core skew 104.7 ps of 100 |
 | crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | pass at both levels in mode func at SS and FF |
 | lane clock report (`make lane-clock-report`) | pass on lane-route-9, loop latency within 1.0 ps of the SDC |
 | floorplan, utilization, SLVT and scan targets (`make final-checks`) | pass at both levels; lane routed at 56.2% |
-| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on top-route-9 |
-| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop-final`) | pass on lane-route-9 and top-route-9 |
-| hand-off views (`make handoff`, `make handoff-check`) | built and checked on lane-eco-2 and top-route-7; not yet run on lane-route-9 and top-route-9 |
+| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on top-route-9 and top-route-10 |
+| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop-final`) | pass on lane-route-9 and top-route-10 |
+| hand-off views (`make handoff`, `make handoff-check`) | built and checked on lane-eco-2 and top-route-7; not yet run on lane-route-9 and top-route-10 |
 
 ## Targets
 
@@ -75,30 +77,30 @@ The routed figures are from sign-off's own extraction unless a script is named.
 |---|---|---|---|
 | setup, both modes, SS, lane | 0 ps | func +58.2 ps, shift +1,615 ps | lane-route-9 (sign-off) |
 | hold, both modes, FF, lane | 0 ps | +0.05 ps in both modes | lane-route-9 (sign-off) |
-| setup, top | 0 ps | func +168.5 ps at SS (was -310.4 ps in top-route-7); shift +4,907 ps | top-route-9 (sign-off) |
-| hold, top | 0 ps | -3.2 ps at FF in both modes (5 endpoints), +17.1 ps at SS | top-route-9 (sign-off) |
-| slew and capacitance, top | 320 ps, Liberty's | 101 pins over at SS (worst 0.96 ns), 3 over capacitance (58.8 fF) | top-route-9 (sign-off) |
-| clock pin slew at TT, top | 60 ps | 77.1 ps on 14 of 6,196 pins | top-route-9 (sign-off) |
-| setup and hold, flat across the hierarchy | 0 ps | setup met in both modes; FF hold -3.2 ps (func) and -7.4 ps (shift) at the top, met inside the lanes (0.0 ps) and on the links (+3.7 ps) | `make flat-timing` on lane-route-9 and top-route-9 |
+| setup, top | 0 ps | func +168.7 ps at SS (was -310.4 ps in top-route-7); shift +4,874 ps | top-route-10 (sign-off) |
+| hold, top | 0 ps | +5.8 ps at FF in both modes, +27.7 ps at SS (was -22.8 ps at FF in top-route-7) | top-route-10 (sign-off) |
+| slew and capacitance, top | 320 ps, Liberty's | 71 pins over at SS (worst 0.99 ns), 1 over capacitance (60.8 fF) | top-route-10 (sign-off) |
+| clock pin slew at TT, top | 60 ps | 77.2 ps on 11 of 6,196 pins | top-route-10 (sign-off) |
+| setup and hold, flat across the hierarchy | 0 ps | setup met in both modes (+91.8 ps worst in func); FF hold met in func (0.0 ps inside the lanes, +5.2 ps on the links, +5.8 ps at the top); in shift -6.0 ps at the top on `u_wr_arbiter/axi_wdata[170]` to its port | `make flat-timing` on lane-route-9 and top-route-10 |
 | lane utilization, routed | 56% within 2 | 56.2% (52.2% placed, held to 52% within 2) | lane-route-9, `make final-checks` |
 | lane die area | at most 9,800 um2 | 9,662 um2 (252.0 x 38.34 um) | lane-route-9 (sign-off goals) |
 | top die area | at most 68,000 um2 | 66,034 um2 (277.92 x 237.6 um) | top-route-9 (sign-off goals) |
 | top aspect, width over height | 1.15 to 1.25 | 1.170 | top-route-9 (sign-off goals) |
-| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,552 buffers | top-route-9, `make final-checks` |
+| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,615 buffers | top-route-10, `make final-checks` |
 | insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 307.9 ps, clk_half 270.2 ps, clk_qtr 235.1 ps | lane-route-9, `make lane-clock-report` |
-| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 583.7 ps, top clk_half 507.1 ps, lane clk_half up to 543.5 ps | `make hier-clock-report` on lane-route-9 and top-route-9 |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 582.6 ps, top clk_half 507.6 ps | `make hier-clock-report` on lane-route-9 and top-route-10 |
 | skew inside a lane, SS | 80 ps | clk_core 59.6 ps, clk_half 29.4 ps, clk_qtr 5.9 ps | lane-route-9, `make lane-clock-report` |
-| skew across the hierarchy, SS | 100 ps | clk_core 105.8 ps, cfg_clk 80.8 ps | `make hier-clock-report` on lane-route-9 and top-route-9 |
-| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF (lane-route-9); across the hierarchy 60.3 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
-| crossing skew, lane divider to top divider | 100 ps | 95.3 ps SS (138.9 ps in top-route-7), 77.7 ps FF | `make hier-clock-report`, `make top-crossing-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 104.7 ps, cfg_clk 85.1 ps | `make hier-clock-report` on lane-route-9 and top-route-10 |
+| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF (lane-route-9); across the hierarchy 59.7 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` on top-route-10 |
+| crossing skew, lane divider to top divider | 100 ps | 94.0 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` on top-route-10 |
 | divided-clock loop latency in the lane's SDC | the extracted loop, within 2 ps | 0.1 ps (clk_half) and 1.0 ps (clk_qtr) at SS | lane-route-9, `make lane-clock-report` |
-| SLVT share | at most 35% | lane 23.4%, top 11.1% | lane-route-9, top-route-9, `make final-checks` |
-| static IR drop | 1% lane, 1% top, 2% per rail | lane 0.39% (sign-off); top 0.655% at the lane pins (`make lane-pin-drop`), against sign-off's 2.37% from its one-node lane model (a `tool:` row) | lane-route-9, top-route-9 |
-| layers | lane M1 to M6, top M1 to M7 | within them (sign-off routing passes at both levels) | lane-route-9, top-route-9 |
+| SLVT share | at most 35% | lane 23.4%, top 11.0% | lane-route-9, top-route-10, `make final-checks` |
+| static IR drop | 1% lane, 1% top, 2% per rail | lane 0.39% (sign-off); top 0.655% at the lane pins (`make lane-pin-drop`, top-route-9), against sign-off's 2.37% from its one-node lane model (a `tool:` row, top-route-10) | lane-route-9, top-route-9, top-route-10 |
+| layers | lane M1 to M6, top M1 to M7 | within them (sign-off routing passes at both levels) | lane-route-9, top-route-10 |
 | frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
 | dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
 | lane size | about 26,000 cells | 25,548 at synthesis, 27,933 placed in the routed lane | lane-route-9 |
-| top's own size | about 15,000 cells | 25,332 at synthesis, 31,859 placed in the routed top (114,915 logic cells at all levels as sign-off counts them) | top-route-9 |
+| top's own size | about 15,000 cells | 25,332 at synthesis, 31,973 placed in the routed top (114,915 logic cells at all levels as sign-off counts them) | top-route-10 |
 | timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | present at each corner; only rd_link_last has none | lane-route-9 final views |
 
 The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
@@ -111,29 +113,26 @@ Each miss of a sign-off check stands in signoff/pending with its figure. runs/cl
 has this pass's causes and figures, runs/closure_1.rst and runs/full_pass_2.rst the
 earlier ones.
 
-- Top hold: -3.2 ps at FF in both modes on five endpoints, `u_rd_buffer/send_beat` flops
-  to the read-buffer macros' `raddr_in` pins, left after the post-route repair and its
-  full route.
-- Top slew and capacitance: 101 pins over 320 ps at SS and 3 over capacitance. The
-  post-route repair fixed the 168 nets it found, and its full route of the level then
-  lengthened others (worst `u_rd_buffer/_3382_/Y`, 0.96 ns). The test enables of the
-  divider gates keep 0.78 ns, because test_mode reaches them unbuffered and the repair
-  left both the gates (dont_touch) and the net (held by case analysis) alone.
-- Top clock slew: 77.1 ps against 60 ps at TT on 14 leaves of the top's clk_half tree.
-- clk_core skew across the hierarchy: 105.8 ps of 100, from `u_reset_ctrl/phase[0]` to
+- Top slew and capacitance (top-route-10): 71 pins over 320 ps at SS and one over
+  capacitance. 28 of them are the D pins of `u_wr_arbiter/link_data` captures from lanes
+  1 to 3, at the end of the repeated M7 links over the lanes, and the worst is
+  `u_rd_buffer/_3299_/Y` (0.99 ns). The post-route repair fixes what it finds on the
+  routed level, at a 20% margin, and its full route of the level then lengthens other
+  nets (101 pins after top-route-9's repair at 5%).
+- Top clock slew: 77.2 ps against 60 ps at TT on 11 leaves of the top's clk_half tree.
+- clk_core skew across the hierarchy: 104.7 ps of 100, from `u_reset_ctrl/phase[0]` to
   u_lane1's stage-1 macro clock pin. The balancing on the global route moves a group by
   whole delay buffers of 26 ps, and u_lane1 landed 11 ps after the target.
-- Flat timing: the same 3.2 ps hold miss in func, and 7.4 ps at FF in shift on
-  `u_wr_arbiter/axi_wdata[170]` to its port.
-- Top static drop: sign-off reads 2.37% (top-route-9) from its model of a hardened block,
-  which draws each lane's current at the centre of each of its M6 pin shapes. The own
-  check (`make lane-pin-drop`), with the current where the lane's own sign-off drew it,
-  reads 0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per
-  rail. This is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the
-  solver's model.
+- Flat timing in shift: hold at FF misses by 6.0 ps at the top on
+  `u_wr_arbiter/axi_wdata[170]` to its port, which sign-off's own shift run meets.
+- Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
+  each lane's current at the centre of each of its M6 pin shapes. The own check
+  (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
+  0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
+  is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
 - The strip's data paths are not held in their bit columns by regions or guides. The
-  measured demand called for 3.24 um more strip, and the new outline gives 15.1 um; the
-  detour that cost 310 ps in top-route-7 is gone and the strip routes at 39% utilization.
+  measured demand called for 3.24 um more strip and the new outline gives 15.1 um; the
+  detours that cost 310 ps in top-route-7 are gone (none leaves the strip in top-route-9).
 - The top has no row in runs/signoff.csv (the record check), since no whole top run
   passes.
 - The top's own logic is 25,332 cells at synthesis against the plan's estimate of 15,000.
@@ -141,13 +140,14 @@ earlier ones.
   specification's Size section); nothing was padded or cut.
 - The top's flow report `6_corners.rpt` loads both corners in one session, which gives the
   top's divided clocks the slow corner's latency at the fast corner; `make final-timing`
-  (one mode and corner a session) gives the per-corner figures.
+  (one mode and corner a session) gives the per-corner figures, and has not run on
+  lane-route-9 and top-route-10.
 - The lane bench's drops and stray runs catch two mutants at `ct_lane` only, not at a
   release, where the design's own bench binds. The third survivor, on `rx_empty`'s link
   term at `ct_top`, is shown invisible at the ports by a k-induction proof under the
   read-link protocol's assumptions (runs/rx_empty_proof.rst), not by a test.
 - No `make signoff` from a clean checkout has run on this flow, and the hand-off views have
-  not been built from lane-route-9 and top-route-9.
+  not been built from lane-route-9 and top-route-10.
 
 ## Running
 
