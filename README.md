@@ -30,10 +30,10 @@ Every miss is in signoff/pending. The design is therefore not signed off.
 
 The figures below are from lane-route-9 and top-route-10, built stage by stage by their
 make targets at eight threads, the top on the lane's final views and GDS. top-route-10 is
-top-route-9 (flow of db449a7) through the post-route repair of d8aedc5, which is the
-flow of this commit; the lane is on the flow of 558aff5. The RTL is that of 6c0e5c1. No `make signoff` has
-run on this flow from a clean checkout; the last one (make-signoff-1, commit b554e74,
-152 minutes) reproduced lane-route-7 and top-route-6 to the last digit.
+top-route-9 (flow of db449a7) through the post-route repair of d8aedc5, whose flow is the
+one committed here; the lane is on the flow of 558aff5. The RTL is that of 6c0e5c1. No
+`make signoff` has run on this flow from a clean checkout; the last one (make-signoff-1,
+commit b554e74, 152 minutes) reproduced lane-route-7 and top-route-6 to the last digit.
 
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off run
 at both levels, the project's own scripts on the final databases, RTL freeze, and
