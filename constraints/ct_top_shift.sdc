@@ -52,16 +52,24 @@ source /opt/signoff/sdc.tcl
 
 # every port at 30% of the scan period, against the clock of its logic
 set budget [expr {0.3 * $shift_period}]
+# The AXI ports' logic is the top's clk_half, as in func. Against clk_core,
+# whose registers lie almost all in the lanes, their reference came 20 ps
+# later at FF in the hierarchy timed flat than at the top alone, and the
+# axi_wdata outputs missed hold by 5.8 ps flat (top-route-12).
 set core [at_mean_arrival clk_core]
+set half [at_mean_arrival clk_half]
 set cfg [at_mean_arrival cfg_clk]
-set core_inputs [get_ports -filter "direction == input" {bf_* clk_align rst_n scan_en axi_*}]
-set core_outputs [get_ports -filter "direction == output" axi_*]
+set core_inputs [get_ports -filter "direction == input" {bf_* clk_align rst_n scan_en}]
+set half_inputs [get_ports -filter "direction == input" axi_*]
+set half_outputs [get_ports -filter "direction == output" axi_*]
 set cfg_inputs [get_ports {ring_in_* cfg_rst_n}]
 set cfg_outputs [get_ports ring_out_*]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max $budget $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$half -max $budget $half_inputs
+set_input_delay {*}$half -min 0 $half_inputs
+set_output_delay {*}$half -max $budget $half_outputs
+set_output_delay {*}$half -min 0 $half_outputs
 set_input_delay {*}$cfg -max $budget $cfg_inputs
 set_input_delay {*}$cfg -min 0 $cfg_inputs
 set_output_delay {*}$cfg -max $budget $cfg_outputs

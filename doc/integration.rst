@@ -190,7 +190,8 @@ ports                                       side   timed on          budget at t
 ==========================================  =====  ================  ====================
 
 In shift mode every other port also takes 3.0 ns, 30% of the 10 ns shift period, against
-the clock of its logic. Each lane's ``bf_*`` pins lie on the west edge beside that lane and
+the clock of its logic: the ``axi_*`` ports against the top's clk_half, as in functional
+mode, and ``bf_*``, ``clk_align``, ``rst_n`` and ``scan_en`` against clk_core. Each lane's ``bf_*`` pins lie on the west edge beside that lane and
 its ``mac_*`` pins on the east edge beside it. The ``axi_*`` pins run along the north edge
 in bit order. The lane's own port budgets, which the top meets inside the block, are
 derived in the Penghu-CT specification (Lane port budgets).

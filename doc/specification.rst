@@ -647,6 +647,15 @@ straps over the lanes are not the cause: with every one of them taken out, CUGR 
 guide in its column (flow/ct_top/link_guides.tcl), and the post-route repair does the same
 after its route.
 
+The post-route repair (flow/eco.tcl) repairs slew and setup at SS, then hold at FF in each
+mode, and its last hold session routes the whole level again. That route packs the links
+side by side on M7: read links driven by inverters of size 1 rose from 188 to 255 ps of
+slew to 325 to 424 ps (top-route-12), out of reach of a repair made before it. The first
+session therefore repairs slew at a margin of 35% and then sizes every inverter or buffer
+of size 1 or 2 whose net reaches 160 ps, half the limit, to size 3. The hold sessions keep
+12 ps of margin. After the last route, two more sessions, one a mode at FF, meet the hold
+that the route took back by threshold voltage alone, on the same footprints and wires.
+
 The lane grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the macros, whose
 supply pins are on M4. Its supply pins are its M6 straps. The top grid adds M7 straps over
 the whole die, joined to the lanes' M6 pins, and its supply pins are on M7. The static IR
@@ -721,7 +730,15 @@ are delayed, and the global route stage that follows routes the edits. The chain
 u_lane1 20 ps after u_lane0 in top-route-10, and clk_core's skew across the hierarchy at
 104.7 ps, so the lanes' rest is trimmed by the threshold voltage of their delay buffers:
 each buffer in SLVT takes about 9 ps off and each in RVT adds about 12 ps, both measured
-on the same route before the first edit. Clock nets are
+on the same route before the first edit. Routed, the lanes' pins still came out about 35
+ps later than that global route gave, and the top's clk_core registers 10 ps earlier, so
+that every lane register lay after the top's and clk_core's skew across the hierarchy was
+101.0 ps (top-route-12). The first session of the post-route repair therefore measures, on
+the routed database at SS, each lane's pin arrival plus the lane's own latest clk_core
+register (307.9 ps, from the lane's clock report of the routed lane) against the top's
+earliest clk_core register, and while that lies more than 90 ps after it, makes the lane's
+delay buffers faster by one threshold voltage step at a time on the same footprints and
+wires. Clock nets are
 routed on M4 to M7 without the tree's non-default rule. Hold repair then takes only what the arrivals leave.
 
 The divided trees start at the outputs of the divider's clock gates. The gates' clock pins

@@ -315,27 +315,64 @@ top-link-guides:
 # own. The result takes the place of 5_route.odb for the finish stage.
 # The whole level is routed again after the repair, which gave 101 other
 # nets over the slew limit in top-route-9 at a margin of 5%, so the margin
-# covers that change.
-TOP_ECO_HOLD_MARGIN ?= 8
-TOP_ECO_SLEW_MARGIN ?= 20
+# covers that change. At 20% two nets still rose past the limit in
+# top-route-12, a lane output to a buffer 173 um away from 213 to 358 ps and
+# a repeater's 196 um wire from 248 to 331 ps, so the margin is 35%.
+# The full route of the last session moved one scan path's hold by more
+# than 8 ps (-0.35 ps at FF in top-route-12), and flat timing read a read
+# link 9.2 ps worse than the top did on the lane's view, so the hold margin
+# is 12 ps.
+TOP_ECO_HOLD_MARGIN ?= 12
+TOP_ECO_SLEW_MARGIN ?= 35
 TOP_ECO_CAP_MARGIN ?= 20
+# half the slew limit of the slow corner's Liberty (320 ps): see flow/eco.tcl
+TOP_ECO_DRIVER_SLEW ?= 160
+# clk_core skew across the hierarchy held to 85 of its 100 ps by the first
+# session and again after the last route (flow/eco.tcl, lane_clock), on the
+# lane's own insertion at the slow corner from its clock report of the routed
+# lane. Flat timing, which drives the clock port with no cell, read the top's
+# earliest clk_core register 9 ps earlier than this estimate (97.3 ps against
+# 88.1 in top-route-16), so the estimate is held 15 ps inside the limit.
+TOP_ECO_CORE_SKEW ?= 85
+TOP_ECO_LANE_CLOCK = $(TOP_WORK)/lane_clock
+# hold left after the last route, met by threshold voltage swaps
+TOP_ECO_HOLD_VT_MARGIN ?= 2
+TOP_ECO_HOLD_VT_ROUNDS ?= 400
 
 # $(1): step, $(2): mode, $(3): repairs, $(4): input, $(5): corner, $(6): route
 define top_eco_step
 $(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_$(1)_eco_$(2)_$(subst $(space),_,$(3)) \
   ECO_INPUT=$(4) ECO_OUTPUT=5_4_$(1)_eco.odb ECO_MODE=$(2) ECO_KINDS="$(3)" ECO_ROUTE=$(6) CORNERS=$(5) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) ECO_LINK_GUIDES=$(TOP_LINK_GUIDES) run
+  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) ECO_DRIVER_SLEW=$(TOP_ECO_DRIVER_SLEW) ECO_LINK_GUIDES=$(TOP_LINK_GUIDES) \
+  ECO_CORE_SKEW=$(TOP_ECO_CORE_SKEW) ECO_LANE_INSERTION=$$(cat $(TOP_ECO_LANE_CLOCK)/insertion) \
+  ECO_HOLD_VT_MARGIN=$(TOP_ECO_HOLD_VT_MARGIN) ECO_HOLD_VT_ROUNDS=$(TOP_ECO_HOLD_VT_ROUNDS) run
 endef
 
 .PHONY: top-eco
 top-eco:
 	rm -f $(TOP_RESULTS)/5_4_*_eco.odb
-	$(call top_eco_step,1,func,clock_macros design setup,5_3_fillcell.odb,slow,0)
+	rm -rf $(TOP_ECO_LANE_CLOCK)
+	$(MAKE) --no-print-directory lane-clock-report CLOCK_REPORTS=$(TOP_ECO_LANE_CLOCK) TIMING_CORNERS=slow
+	awk '$$2 == "insertion_clk_core" { print $$3; found = 1 } END { exit !found }' \
+	  $(TOP_ECO_LANE_CLOCK)/ct_lane_func_slow.rpt > $(TOP_ECO_LANE_CLOCK)/insertion
+	$(call top_eco_step,1,func,clock_macros design setup drivers lane_clock,5_3_fillcell.odb,slow,0)
 	$(call top_eco_step,2,func,hold,5_4_1_eco.odb,fast,0)
 	$(call top_eco_step,3,shift,hold,5_4_2_eco.odb,fast,1)
+	$(MAKE) --no-print-directory top-eco-vt
+
+# The lanes' clock arrival at SS, then hold at FF one mode a session, on the
+# routed database of the last route by threshold voltage alone, which keeps
+# every wire (flow/eco.tcl, lane_clock and hold_vt).
+.PHONY: top-eco-vt
+top-eco-vt:
+	rm -f $(TOP_RESULTS)/5_4_[4-6]_eco.odb
 	test -f $(TOP_RESULTS)/5_4_3_eco.odb
-	cp $(TOP_RESULTS)/5_4_3_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(call top_eco_step,4,func,lane_clock,5_4_3_eco.odb,slow,0) ECO_SPEF=5_4_3_eco_after.spef
+	$(call top_eco_step,5,func,hold_vt,5_4_4_eco.odb,fast,0) ECO_SPEF=5_4_3_eco_after.spef
+	$(call top_eco_step,6,shift,hold_vt,5_4_5_eco.odb,fast,0) ECO_SPEF=5_4_3_eco_after.spef
+	test -f $(TOP_RESULTS)/5_4_6_eco.odb
+	cp $(TOP_RESULTS)/5_4_6_eco.odb $(TOP_RESULTS)/5_route.odb
 
 TOP_ECO ?= 1
 
