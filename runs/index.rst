@@ -59,6 +59,10 @@ top-route-13    ct_top  6_final       +168.1  0          +5.5   457      0     4
 top-route-11    ct_top  5_2 (stop)    n/a     n/a        n/a    255      298   n/a         n/a     n/a
 top-route-11b   ct_top  5_2 (killed)  n/a     n/a        n/a    255      n/a   n/a         n/a     n/a
 top-route-12    ct_top  6_final       +168.5  0          -0.35  260      0     4,880.3     31,832  69.6%
+top-route-14    ct_top  6_final       +170.2  0          +1.2   203      0     4,960.8     32,620  69.7%
+top-route-15    ct_top  6_final       +169.9  0          -1.5   239      0     4,964.2     32,666  69.7%
+top-route-16    ct_top  6_final       +169.9  0          +0.4   239      0     4,964.2     32,666  69.7%
+top-route-17    ct_top  6_final       +169.9  0          +1.0   239      0     4,964.2     32,666  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -124,6 +128,14 @@ top-route-11b   6c0e5c1, the same with the guides of the next commit,    top_lin
 top-route-12    6c0e5c1, top-route-9's repaired tree through the clock   top_links_1.rst
                 balance, link guides and post-route repair of the
                 commit after release 1.0, on lane-route-9's views
+top-route-14    6c0e5c1, top-route-12's filled route through the        top_eco_3.rst
+                post-route repair of 730e073 without lane_clock and
+                the last sessions
+top-route-15    6c0e5c1, the same with lane_clock in its first          top_eco_3.rst
+                session and the shift SDC of 730e073
+top-route-16    6c0e5c1, top-route-15's last route through hold_vt      top_eco_3.rst
+top-route-17    6c0e5c1, top-route-15's last route through the last     top_eco_3.rst
+                sessions of 730e073 (lane_clock at 85 ps, hold_vt)
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -182,3 +194,7 @@ against 255 at the end of that stage), and its routed figures are its own. The p
 
 top-route-11, 11b and 12 were built by hand, at seven, six and four threads, on the flow
 that follows release 1.0. top-route-11's DRC is the router's count when it was stopped.
+top-route-14 to 17 were built by hand, at eight threads (top-route-15's repair at six), on
+the flow of 730e073 or the steps towards it; their overflow is CUGR's at the post-route
+repair's own global route. The picture ``ct_top_route_17.png`` is drawn from
+top-route-17's GDS by ``scripts/routed_image.py``.

@@ -42,6 +42,11 @@ both levels, the scan flush, the four-state reset simulation and the divider pha
 final netlists pass; flat timing and the clock figures across the hierarchy report the
 misses listed below.
 
+On the flow of commit 730e073, after the release, top-route-17 was run stage by stage on
+lane-route-9's views. It meets every check of the top's sign-off but ir (the `tool:` row)
+and record, and it passes the project's flat timing and clock figures across the hierarchy
+(Since release 1.0). No `make signoff` has run on that flow.
+
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off
 run at both levels, RTL freeze, the re-planned outline and clock budget, the hand-off
 views and integration notes, and release 1.0. Open: the items under Open items.
@@ -76,10 +81,12 @@ failing test. No run since the freeze called for one.
 
 ## Since release 1.0
 
-The commit after the release changes the top's flow in three places, from the causes
-found on release 1.0 (runs/top_links_1.rst). Its figures are from top-route-12, built by
-hand from top-route-9's repaired tree on lane-route-9's views, not by `make signoff`, so
-the release and its figures above stay those of make-signoff-2.
+Two commits after the release change the top's flow, each from causes found on the runs
+before it. Neither has had a `make signoff` yet, so the release and its figures above stay
+those of make-signoff-2. Their figures are from runs built by hand from top-route-9's
+repaired tree on lane-route-9's views, stage by stage.
+
+Commit 9c15dea (runs/top_links_1.rst), measured on top-route-12:
 
 - The global route stage ends by giving each link to lanes 1 to 3 that CUGR sends round
   the lane stack a straight guide in its column, jogging on M6 past the M7 straps
@@ -89,18 +96,38 @@ the release and its figures above stay those of make-signoff-2.
 - The clock balance trims each lane's rest off the target by the threshold voltage of its
   delay buffers (about -9 ps in SLVT, +12 ps in RVT).
 
-| figure | release 1.0 (top-route-13) | top-route-12 |
-|---|---|---|
-| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns |
-| capacitance | 1 pin over | none over |
-| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps, met |
-| hold at FF | +5.5 ps | -0.35 ps on one scan path inside the top |
-| setup at SS | +168.1 ps | +168.5 ps |
-| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps |
-| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps |
+Commit 730e073 (runs/top_eco_3.rst), measured on top-route-14 to 17:
 
-signoff/pending now holds top-route-12's figures, and a row for its hold miss. No
-`make signoff` has run on this flow.
+- The post-route repair's last session routes the whole level again, which packed the read
+  links on M7 and raised their slew up to 1.9 times. Its first session now repairs slew at
+  a 35% margin and sizes every inverter or buffer of size 1 or 2 whose net reaches 160 ps
+  to size 3; the hold sessions keep 12 ps.
+- The lanes' pins came out about 35 ps later routed than on the global route that balanced
+  them. The post-route repair now makes the lanes' delay buffers faster by threshold
+  voltage until each lane's latest register, from the lane's own clock report, lies within
+  85 ps of the top's earliest clk_core register, in its first session and again after the
+  last route.
+- After the last route, hold is met by threshold voltage swaps alone, which keep every wire
+  and the router's patches (`hold_vt` in `flow/eco.tcl`).
+- In shift the `axi_*` ports are timed against clk_half, the clock of their logic, as in
+  func, and no longer against clk_core, whose registers lie almost all in the lanes.
+
+| figure | release 1.0 (top-route-13) | top-route-12 | top-route-17 |
+|---|---|---|---|
+| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns |
+| capacitance | 1 pin over | none over | none over |
+| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps |
+| hold at FF | +5.5 ps | -0.35 ps on one scan path | +1.0 ps |
+| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps |
+| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps |
+| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps |
+| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0, 0.0 ps |
+| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass |
+
+<img src="runs/ct_top_route_17.png" width="420" alt="ct_top of top-route-17, on the flow of 730e073: the links to lanes 1 to 3 in straight M7 columns over the lanes">
+
+Excerpts: runs/top_route_17_signoff.txt (sign-off) and runs/top_route_17_flat.txt (flat
+timing and the clock figures across the hierarchy).
 
 ## Targets
 
@@ -150,22 +177,19 @@ Each miss of a sign-off check stands in signoff/pending with its figure. runs/cl
 has the causes and figures of the last closure pass, runs/closure_1.rst and
 runs/full_pass_2.rst the earlier ones.
 
-- Top slew and capacitance: 59 pins over 320 ps at SS and one over capacitance. 56 of
-  them lie on links between the strip and lanes 1 to 3, and the worst is
-  `u_rd_buffer/_3299_/Y` (0.90 ns, 55.1 fF). The global router sends about 180 of the
-  1,464 links to lanes 1 to 3 round the lane stack through the side channels, at up to five
-  times their half-perimeter, and the detailed router follows. The post-route repair fixes
-  what it finds at a 20% margin, and its full route of the level then detours other links.
-- Top clock slew: 77.2 ps against 60 ps at TT on 11 clock pins of one clk_half leaf, whose
-  buffer also drives a read-buffer macro's two clock pins (25 fF each).
-- clk_core skew across the hierarchy: 105.0 ps of 100, from `u_reset_ctrl` to u_lane1's
-  stage-1 macro clock pin. The balancing on the global route moves a group by whole delay
-  buffers of 26 ps, and u_lane1 landed about 20 ps after u_lane0.
-- Flat timing in shift: hold at FF misses by 0.8 ps at the top on two `u_wr_arbiter/axi_wdata`
-  paths to their ports, which sign-off's own shift run meets. The output budget counts from
-  the latest clk_core register of the hierarchy, one of u_lane1's.
+- No `make signoff` has run on the flow after the release. Release 1.0's top misses
+  slew on 59 pins and capacitance on one, clock slew at TT on 11 pins and clk_core skew
+  across the hierarchy (105.0 ps of 100), and its flat timing misses hold in shift by 0.8
+  ps. On the flow of commit 730e073, top-route-17, built by hand, meets all of them
+  (Since release 1.0), but only a clean `make signoff` closes them.
+- Hold after the last route is met by threshold voltage swaps, which run out on some
+  paths: on top-route-17 two endpoints, a `bf_data` input into u_lane2 and a scan path
+  inside `u_wr_arbiter`, were left at +1.8 and +1.0 ps with no slower cell on their data
+  path, and on top-route-16 thirteen. A clean run whose last route moves them further
+  would need a cell added and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
-  each lane's current at the centre of each of its M6 pin shapes. The own check
+  each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
+  same on top-route-12 and top-route-14 to 17. The own check
   (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
   0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
   is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
@@ -200,7 +224,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 then holds the placed lane to its floorplan and scan targets; and `signoff run --early` on
 the placed lane; then it writes the lane's timing views, synthesizes the top on them and
 runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean clone of
-commit 9c15dea, with an empty HOME, it took 22 minutes.
+commit 1b827ab, with an empty HOME, it took 22 minutes.
 
 | target | what it does |
 |---|---|
@@ -213,7 +237,7 @@ commit 9c15dea, with an empty HOME, it took 22 minutes.
 | `make lane-place`, `make lane-views`, `make top-place` | the flow of each level through placement |
 | `make placed-timing` | placed timing of both levels at SS and FF in both modes |
 | `make lane-final`, `make lane-eco`, `make lane-signoff`, `make lane-clock-report` | the lane from placement to GDS with its post-route repair, the repair alone, its whole sign-off run, and its clock report (insertion, skew, crossing skew) |
-| `make top-cts`, `top-repair`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `make top-final` | the top's back end from its placement, stage by stage or whole, on the views that LANE_VIEWS names; `top-grt` balances the tree again on a global route of its own, repairs after global routing and gives the detoured links straight guides (`make top-link-guides` alone), and `top-route` ends with the post-route repair (TOP_CLOCK_BALANCE = 0, TOP_GRT_REPAIR = 0, TOP_LINK_GUIDES = 0 and TOP_ECO = 0 leave them out, TOP_CTS_HOLD = 0 leaves hold out of the tree stage's repair) |
+| `make top-cts`, `top-repair`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `make top-final` | the top's back end from its placement, stage by stage or whole, on the views that LANE_VIEWS names; `top-grt` balances the tree again on a global route of its own, repairs after global routing and gives the detoured links straight guides (`make top-link-guides` alone), and `top-route` ends with the post-route repair (`top-eco`; `top-eco-vt` runs its last sessions alone, on the last route) (TOP_CLOCK_BALANCE = 0, TOP_GRT_REPAIR = 0, TOP_LINK_GUIDES = 0 and TOP_ECO = 0 leave them out, TOP_CTS_HOLD = 0 leaves hold out of the tree stage's repair) |
 | `make lane-final-views`, `make handoff`, `make handoff-check` | the lane's views from its final database, one corner a session; the hand-off views of both levels with their MANIFEST; the hand-off against the signed-off databases and the lane views the top was built on |
 | `make lane-crossing-report`, `make top-crossing-report` | crossing skew per level and class, mode func judged and shift for information, at SS and FF |
 | `make divider-phase-final` | the divider phase simulation on the final netlists of both levels, joined as the top instantiates the lanes |
