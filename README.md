@@ -173,7 +173,8 @@ report prints the worst clock slew without a verdict.
 
 ## Open items
 
-Each miss of a sign-off check stands in signoff/pending with its figure. runs/closure_2.rst
+Each miss of a sign-off check on the current flow stands in signoff/pending with its
+figure (top-route-17 for the top). runs/closure_2.rst
 has the causes and figures of the last closure pass, runs/closure_1.rst and
 runs/full_pass_2.rst the earlier ones.
 
@@ -193,8 +194,8 @@ runs/full_pass_2.rst the earlier ones.
   (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
   0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
   is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
-- The top has no row in runs/signoff.csv (the record check), since no whole top run
-  passes.
+- The top has no row in runs/signoff.csv (the record check). It is to be written from a
+  whole run of the committed flow by `make signoff`, which has not run on it.
 - The strip's data paths are not held in their bit columns by regions or guides. The
   measured demand called for 3.24 um more strip and the outline gives 15.1 um; the
   detours that cost 310 ps in top-route-7 are gone.
