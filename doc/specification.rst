@@ -654,7 +654,8 @@ slew to 325 to 424 ps (top-route-12), out of reach of a repair made before it. T
 session therefore repairs slew at a margin of 35% and then sizes every inverter or buffer
 of size 1 or 2 whose net reaches 160 ps, half the limit, to size 3. The hold sessions keep
 12 ps of margin. After the last route, two more sessions, one a mode at FF, meet the hold
-that the route took back by threshold voltage alone, on the same footprints and wires.
+that the route took back by threshold voltage alone, on the same footprints and wires: a
+gate of the data path first, then the launching register.
 
 The lane grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the macros, whose
 supply pins are on M4. Its supply pins are its M6 straps. The top grid adds M7 straps over

@@ -276,7 +276,7 @@ foreach kind $::env(ECO_KINDS) {
       # the worst hold path is taken again and again, and the first cell of
       # its data path that has a slower threshold voltage on its footprint
       # (SLVT to LVT to RVT) is swapped, until every path has
-      # ECO_HOLD_VT_MARGIN; an endpoint whose data path has none left is
+      # ECO_HOLD_VT_MARGIN; an endpoint whose path has none left is
       # reported and passed over. Wires and placement stay as they are.
       set slower {SL L L R}
       set swaps 0
@@ -289,22 +289,29 @@ foreach kind $::env(ECO_KINDS) {
           set endpoint [get_full_name [get_property $path endpoint]]
           if {[dict exists $exhausted $endpoint]} continue
           incr below
-          foreach point [lrange [get_property $path points] 1 end] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || [$inst isDoNotTouch]} continue
-            set master [$inst getMaster]
-            if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
-            if {![regexp {^(.*_)([A-Z]+)$} [$master getName] -> stem vt] || ![dict exists $slower $vt]} continue
-            set other [[ord::get_db] findMaster $stem[dict get $slower $vt]]
-            if {$other eq "NULL"} continue
-            $inst swapMaster $other
-            incr swaps
-            set swapped 1
-            break
+          # the data path's gates first, then the launching register, whose
+          # slower clock-to-output costs only setup, of which the top has
+          # over 160 ps at SS
+          foreach sequential {0 1} {
+            foreach point [get_property $path points] {
+              set pin [get_property $point pin]
+              if {[get_property $pin direction] ne "output"} continue
+              if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || [$inst isDoNotTouch]} continue
+              set master [$inst getMaster]
+              if {[$master isBlock] || [regexp {^(ICG|DHL|DLL)} [$master getName]]} continue
+              if {[regexp {^(DFF|SDF)} [$master getName]] != $sequential} continue
+              if {![regexp {^(.*_)([A-Z]+)$} [$master getName] -> stem vt] || ![dict exists $slower $vt]} continue
+              set other [[ord::get_db] findMaster $stem[dict get $slower $vt]]
+              if {$other eq "NULL"} continue
+              $inst swapMaster $other
+              incr swaps
+              set swapped 1
+              break
+            }
+            if {$swapped} break
           }
           if {$swapped} break
-          utl::warn FLW 94 "hold [format %.1f [get_property $path slack]] ps to $endpoint: no slower threshold voltage left on its data path"
+          utl::warn FLW 94 "hold [format %.1f [get_property $path slack]] ps to $endpoint: no slower threshold voltage left on its path"
           dict set exhausted $endpoint 1
         }
         if {!$swapped && !$below} break

@@ -144,7 +144,9 @@ drops the router's patches, and wrote a ``6_final.def`` 20 MB short; it was
 discarded. ``hold_vt`` takes the worst hold paths again and again and makes
 the first cell of each data path that has one a threshold voltage slower on
 its footprint, until every path has 2 ps or its data path has no slower cell
-left, which it reports.
+left, which it reports. From top-route-18 on, a path whose gates have no
+slower cell left has its launching register made slower instead, which costs
+only setup.
 
 Runs
 ----
@@ -170,6 +172,11 @@ GDS) and ran the stages named, by hand, at eight threads unless named.
 - top-route-17: top-route-15's routed database through ``lane_clock`` at 85
   ps (one step each on u_lane1, u_lane2 and u_lane3) and ``hold_vt`` (15
   swaps; 2 endpoints left at +1.0 and +1.8 ps).
+- top-route-18: the same with the launching register in ``hold_vt`` (16
+  swaps; the scan path inside ``u_wr_arbiter`` met by its launching register,
+  one endpoint left, ``bf_data[1]`` into u_lane2 at +1.8 ps, whose launch is
+  a port). u_lane1's delay buffers are all in SLVT after it, so
+  ``lane_clock`` has no step left there (85.7 ps estimated).
 
 Whole sign-off runs of the top (``signoff run``, one a level, on lane-route-9's
 views), and the project's own scripts on the same databases:
@@ -200,11 +207,20 @@ again on it (below). Flat hold at 0.0 ps is the lanes' own worst path
 inside a lane, as in the release. Each of these runs was built by hand, not
 by ``make signoff``, and none is a release.
 
+top-route-18 differs from top-route-17 only in threshold voltages. Its whole
+sign-off run on signoff/pending of commit 1b827ab gives SIGNOFF OPEN with 28
+checks passed; ir and record are open on their rows. Hold at FF is +2.05 ps
+in both modes (``bf_data[65]`` into u_lane2), setup +169.9 ps at SS, no slew
+or capacitance miss (worst 0.288 ns), clock slew 39.8 ps at TT. Flat timing
+meets setup and hold in both modes (the top's worst hold +2.1 ps at FF), and
+the clock figures across the hierarchy are those of top-route-17
+(``top_route_18_signoff.txt``, ``top_route_18_flat.txt``).
+
 signoff/pending of commit 1b827ab drops the slack and electrical rows. On it,
 top-route-17's whole sign-off run (folder top-route-17b, eight threads) gives
 SIGNOFF OPEN with 28 checks passed, drc, lvs, equiv, mutants and levels among
-them; ir and record are open on their rows (``top_route_17_signoff.txt``).
+them; ir and record are open on their rows.
 Flat timing meets setup (+133.2 ps worst, in func at SS) and hold at FF in
 both modes, and the clock figures across the hierarchy pass at SS: clk_core
 skew 91.6 ps, crossing skew 59.7 ps core to divided and 80.9 ps between a
-lane's divider and the top's, insertion 568.0 ps (``top_route_17_flat.txt``).
+lane's divider and the top's, insertion 568.0 ps.

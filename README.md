@@ -42,8 +42,8 @@ both levels, the scan flush, the four-state reset simulation and the divider pha
 final netlists pass; flat timing and the clock figures across the hierarchy report the
 misses listed below.
 
-On the flow of commit 730e073, after the release, top-route-17 was run stage by stage on
-lane-route-9's views. It meets every check of the top's sign-off but ir (the `tool:` row)
+On the flow after the release (commit 730e073 and the hold repair of the commit after it),
+top-route-18 was run stage by stage on lane-route-9's views. It meets every check of the top's sign-off but ir (the `tool:` row)
 and record, and it passes the project's flat timing and clock figures across the hierarchy
 (Since release 1.0). No `make signoff` has run on that flow.
 
@@ -96,7 +96,7 @@ Commit 9c15dea (runs/top_links_1.rst), measured on top-route-12:
 - The clock balance trims each lane's rest off the target by the threshold voltage of its
   delay buffers (about -9 ps in SLVT, +12 ps in RVT).
 
-Commit 730e073 (runs/top_eco_3.rst), measured on top-route-14 to 17:
+Commit 730e073 and the one after it (runs/top_eco_3.rst), measured on top-route-14 to 18:
 
 - The post-route repair's last session routes the whole level again, which packed the read
   links on M7 and raised their slew up to 1.9 times. Its first session now repairs slew at
@@ -108,25 +108,26 @@ Commit 730e073 (runs/top_eco_3.rst), measured on top-route-14 to 17:
   85 ps of the top's earliest clk_core register, in its first session and again after the
   last route.
 - After the last route, hold is met by threshold voltage swaps alone, which keep every wire
-  and the router's patches (`hold_vt` in `flow/eco.tcl`).
+  and the router's patches (`hold_vt` in `flow/eco.tcl`): the data path's gates first,
+  then the launching register.
 - In shift the `axi_*` ports are timed against clk_half, the clock of their logic, as in
   func, and no longer against clk_core, whose registers lie almost all in the lanes.
 
-| figure | release 1.0 (top-route-13) | top-route-12 | top-route-17 |
+| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 |
 |---|---|---|---|
 | slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns |
 | capacitance | 1 pin over | none over | none over |
 | clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps |
-| hold at FF | +5.5 ps | -0.35 ps on one scan path | +1.0 ps |
+| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps |
 | setup at SS | +168.1 ps | +168.5 ps | +169.9 ps |
 | clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps |
 | crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps |
-| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0, 0.0 ps |
+| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) |
 | sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass |
 
-<img src="runs/ct_top_route_17.png" width="420" alt="ct_top of top-route-17, on the flow of 730e073: the links to lanes 1 to 3 in straight M7 columns over the lanes">
+<img src="runs/ct_top_route_18.png" width="420" alt="ct_top of top-route-18, on the flow of the commit after 730e073: the links to lanes 1 to 3 in straight M7 columns over the lanes">
 
-Excerpts: runs/top_route_17_signoff.txt (sign-off) and runs/top_route_17_flat.txt (flat
+Excerpts: runs/top_route_18_signoff.txt (sign-off) and runs/top_route_18_flat.txt (flat
 timing and the clock figures across the hierarchy).
 
 ## Targets
@@ -174,20 +175,20 @@ report prints the worst clock slew without a verdict.
 ## Open items
 
 Each miss of a sign-off check on the current flow stands in signoff/pending with its
-figure (top-route-17 for the top). runs/closure_2.rst
+figure (top-route-18 for the top). runs/closure_2.rst
 has the causes and figures of the last closure pass, runs/closure_1.rst and
 runs/full_pass_2.rst the earlier ones.
 
 - No `make signoff` has run on the flow after the release. Release 1.0's top misses
   slew on 59 pins and capacitance on one, clock slew at TT on 11 pins and clk_core skew
   across the hierarchy (105.0 ps of 100), and its flat timing misses hold in shift by 0.8
-  ps. On the flow of commit 730e073, top-route-17, built by hand, meets all of them
+  ps. On the flow after the release, top-route-18, built by hand, meets all of them
   (Since release 1.0), but only a clean `make signoff` closes them.
 - Hold after the last route is met by threshold voltage swaps, which run out on some
-  paths: on top-route-17 two endpoints, a `bf_data` input into u_lane2 and a scan path
-  inside `u_wr_arbiter`, were left at +1.8 and +1.0 ps with no slower cell on their data
-  path, and on top-route-16 thirteen. A clean run whose last route moves them further
-  would need a cell added and routed.
+  paths: on top-route-18 the input `bf_data[65]` into u_lane2 was left at +1.8 ps with no
+  slower cell on its path (its launch is a port), and on top-route-16, before the
+  launching register was a candidate, thirteen endpoints. A clean run whose last route
+  moves such an input further would need a cell added and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
   each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
   same on top-route-12 and top-route-14 to 17. The own check
