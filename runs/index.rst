@@ -137,8 +137,8 @@ top-route-15    6c0e5c1, the same with lane_clock in its first          top_eco_
 top-route-16    6c0e5c1, top-route-15's last route through hold_vt      top_eco_3.rst
 top-route-17    6c0e5c1, top-route-15's last route through the last     top_eco_3.rst
                 sessions of 730e073 (lane_clock at 85 ps, hold_vt)
-top-route-18    6c0e5c1, the same with hold_vt of the commit after      top_eco_3.rst
-                730e073 (the launching register as a candidate)
+top-route-18    6c0e5c1, the same with hold_vt of 1183884 (the          top_eco_3.rst
+                launching register as a candidate)
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -198,6 +198,6 @@ against 255 at the end of that stage), and its routed figures are its own. The p
 top-route-11, 11b and 12 were built by hand, at seven, six and four threads, on the flow
 that follows release 1.0. top-route-11's DRC is the router's count when it was stopped.
 top-route-14 to 18 were built by hand, at eight threads (top-route-15's repair at six), on
-the flow of 730e073, the steps towards it and the commit after it; their overflow is
+the flow of 730e073, the steps towards it and 1183884; their overflow is
 CUGR's at the post-route repair's own global route. The picture ``ct_top_route_18.png`` is
 drawn from top-route-18's GDS by ``scripts/routed_image.py``.

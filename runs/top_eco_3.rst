@@ -172,7 +172,8 @@ GDS) and ran the stages named, by hand, at eight threads unless named.
 - top-route-17: top-route-15's routed database through ``lane_clock`` at 85
   ps (one step each on u_lane1, u_lane2 and u_lane3) and ``hold_vt`` (15
   swaps; 2 endpoints left at +1.0 and +1.8 ps).
-- top-route-18: the same with the launching register in ``hold_vt`` (16
+- top-route-18: the same with the launching register in ``hold_vt`` of
+  1183884 (16
   swaps; the scan path inside ``u_wr_arbiter`` met by its launching register,
   one endpoint left, ``bf_data[1]`` into u_lane2 at +1.8 ps, whose launch is
   a port). u_lane1's delay buffers are all in SLVT after it, so

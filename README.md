@@ -42,10 +42,10 @@ both levels, the scan flush, the four-state reset simulation and the divider pha
 final netlists pass; flat timing and the clock figures across the hierarchy report the
 misses listed below.
 
-On the flow after the release (commit 730e073 and the hold repair of the commit after it),
-top-route-18 was run stage by stage on lane-route-9's views. It meets every check of the top's sign-off but ir (the `tool:` row)
-and record, and it passes the project's flat timing and clock figures across the hierarchy
-(Since release 1.0). No `make signoff` has run on that flow.
+On the flow after the release (commits 730e073 and 1183884), top-route-18 was run stage
+by stage on lane-route-9's views. It meets every check of the top's sign-off but ir (the
+`tool:` row) and record, and it passes the project's flat timing and clock figures across
+the hierarchy (Since release 1.0). No `make signoff` has run on that flow.
 
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off
 run at both levels, RTL freeze, the re-planned outline and clock budget, the hand-off
@@ -81,8 +81,8 @@ failing test. No run since the freeze called for one.
 
 ## Since release 1.0
 
-Two commits after the release change the top's flow, each from causes found on the runs
-before it. Neither has had a `make signoff` yet, so the release and its figures above stay
+Three commits after the release change the top's flow, each from causes found on the runs
+before them. None has had a `make signoff` yet, so the release and its figures above stay
 those of make-signoff-2. Their figures are from runs built by hand from top-route-9's
 repaired tree on lane-route-9's views, stage by stage.
 
@@ -96,7 +96,7 @@ Commit 9c15dea (runs/top_links_1.rst), measured on top-route-12:
 - The clock balance trims each lane's rest off the target by the threshold voltage of its
   delay buffers (about -9 ps in SLVT, +12 ps in RVT).
 
-Commit 730e073 and the one after it (runs/top_eco_3.rst), measured on top-route-14 to 18:
+Commits 730e073 and 1183884 (runs/top_eco_3.rst), measured on top-route-14 to 18:
 
 - The post-route repair's last session routes the whole level again, which packed the read
   links on M7 and raised their slew up to 1.9 times. Its first session now repairs slew at
@@ -125,7 +125,7 @@ Commit 730e073 and the one after it (runs/top_eco_3.rst), measured on top-route-
 | flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) |
 | sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass |
 
-<img src="runs/ct_top_route_18.png" width="420" alt="ct_top of top-route-18, on the flow of the commit after 730e073: the links to lanes 1 to 3 in straight M7 columns over the lanes">
+<img src="runs/ct_top_route_18.png" width="420" alt="ct_top of top-route-18, on the flow of 1183884: the links to lanes 1 to 3 in straight M7 columns over the lanes">
 
 Excerpts: runs/top_route_18_signoff.txt (sign-off) and runs/top_route_18_flat.txt (flat
 timing and the clock figures across the hierarchy).
