@@ -64,6 +64,7 @@ top-route-15    ct_top  6_final       +169.9  0          -1.5   239      0     4
 top-route-16    ct_top  6_final       +169.9  0          +0.4   239      0     4,964.2     32,666  69.7%
 top-route-17    ct_top  6_final       +169.9  0          +1.0   239      0     4,964.2     32,666  69.7%
 top-route-18    ct_top  6_final       +169.9  0          +2.05  239      0     4,964.2     32,666  69.7%
+top-route-19    ct_top  6_final       +169.7  0          +2.2   n/a      0     4,960.3     32,612  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -139,6 +140,9 @@ top-route-17    6c0e5c1, top-route-15's last route through the last     top_eco_
                 sessions of 730e073 (lane_clock at 85 ps, hold_vt)
 top-route-18    6c0e5c1, the same with hold_vt of 1183884 (the          top_eco_3.rst
                 launching register as a candidate)
+top-route-19    6c0e5c1, top-route-12's filled route through the whole  README (since
+                post-route repair of 6e9ac38 in one run, at eight       release 1.0)
+                threads
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -201,3 +205,14 @@ top-route-14 to 18 were built by hand, at eight threads (top-route-15's repair a
 the flow of 730e073, the steps towards it and 1183884; their overflow is
 CUGR's at the post-route repair's own global route. The picture ``ct_top_route_18.png`` is
 drawn from top-route-18's GDS by ``scripts/routed_image.py``.
+
+top-route-19 was built by hand at eight threads from top-route-12's filled route through
+``make top-eco`` and ``make top-finish`` of 6e9ac38, the committed post-route repair in one
+run. Its whole ``signoff run`` gave SIGNOFF OPEN with 28 checks passed (ir and record
+open), hold +2.2 ps at FF in both modes, clock slew 40.1 ps at TT, 377,627 um of wire and
+191.2 mW; flat timing gave setup +100.8 ps in func and hold 0.0 ps in both modes at FF,
+and the clock figures across the hierarchy clk_core skew 91.6 ps, clk_core insertion 568.0
+ps and cfg_clk skew 68.7 ps. Its build folder was lost with the machine before its overflow
+was read or its excerpts were copied into runs/, so its overflow is given as n/a and the
+figures here are the only record. On top-route-18, ``signoff run --only ir`` with signoff
+1.6d read the same 2.3739% VDD and 2.1951% VSS at u_lane3 as before.

@@ -191,7 +191,7 @@ runs/full_pass_2.rst the earlier ones.
   moves such an input further would need a cell added and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
   each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
-  same on top-route-12 and top-route-14 to 17. The own check
+  same on top-route-12 and top-route-14 to 19. The own check
   (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
   0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
   is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
