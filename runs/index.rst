@@ -65,6 +65,8 @@ top-route-16    ct_top  6_final       +169.9  0          +0.4   239      0     4
 top-route-17    ct_top  6_final       +169.9  0          +1.0   239      0     4,964.2     32,666  69.7%
 top-route-18    ct_top  6_final       +169.9  0          +2.05  239      0     4,964.2     32,666  69.7%
 top-route-19    ct_top  6_final       +169.7  0          +2.2   n/a      0     4,960.3     32,612  69.7%
+lane-route-11   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
+top-route-20    ct_top  6_final       +168.4  0          +2.9   259      0     4,933.5     32,247  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -143,6 +145,9 @@ top-route-18    6c0e5c1, the same with hold_vt of 1183884 (the          top_eco_
 top-route-19    6c0e5c1, top-route-12's filled route through the whole  README (since
                 post-route repair of 6e9ac38 in one run, at eight       release 1.0)
                 threads
+lane-route-11   6c0e5c1, make signoff on a clean clone of 6e9ac38       make_signoff_3.rst
+                (make-signoff-3)
+top-route-20    6c0e5c1, the same make signoff run                      make_signoff_3.rst
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -214,5 +219,11 @@ open), hold +2.2 ps at FF in both modes, clock slew 40.1 ps at TT, 377,627 um of
 and the clock figures across the hierarchy clk_core skew 91.6 ps, clk_core insertion 568.0
 ps and cfg_clk skew 68.7 ps. Its build folder was lost with the machine before its overflow
 was read or its excerpts were copied into runs/, so its overflow is given as n/a and the
-figures here are the only record. On top-route-18, ``signoff run --only ir`` with signoff
+figures here are the only record.
+
+lane-route-11 and top-route-20 are the two levels of make-signoff-3, one ``make signoff``
+from a clean clone of 6e9ac38 with an empty build folder at eight threads. The lane came
+out identical to lane-route-9 and lane-route-10. The top's overflow is CUGR's at the
+post-route repair's own global route. The picture ``ct_top_final.png`` is drawn from
+make-signoff-3's GDS; ``ct_lane_final.png`` drawn from it is unchanged. On top-route-18, ``signoff run --only ir`` with signoff
 1.6d read the same 2.3739% VDD and 2.1951% VSS at u_lane3 as before.

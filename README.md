@@ -8,44 +8,45 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-<img src="runs/ct_top_final.png" width="420" alt="ct_top of release 1.0 (make-signoff-2): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
+<img src="runs/ct_top_final.png" width="420" alt="ct_top of make-signoff-3 (top-route-20): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
 
 The specification, interface, integration notes and design review are in doc/. The runs
 that decided something are recorded in runs/.
 
 ## Status
 
-Release 1.0 is commit 65a607e. Its figures come from make-signoff-2,
-one `make signoff` from a clean checkout of 92e027f, whose flow, constraints and RTL the
-release commit carries unchanged. It ran at eight threads with an empty build folder and
-took 244 minutes. Its levels are lane-route-10 and top-route-13 in runs/index.rst. The
-lane came out identical to lane-route-9, down to its netlist and views.
+The last clean run is make-signoff-3: one `make signoff` from a clean checkout of 6e9ac38,
+beside the locked limits so that both sign-off runs compare the lock, with an empty build
+folder and an empty HOME at eight threads. Its levels are
+lane-route-11 and top-route-20 (runs/make_signoff_3.rst, runs/index.rst). The commits after
+6e9ac38 change run records, the README, signoff/pending and runs/signoff.csv only; the
+flow, constraints and RTL are those that make-signoff-3 ran.
 
-- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-2 gives SIGNOFF PASS
-  (28 checks, the lock not compared from that checkout), and `signoff run --release` on
-  the same database from a checkout beside the lock gives SIGNOFF PASS (29 checks, the
-  lock included).
-- `ct_top` is not signed off. Its whole run gives SIGNOFF OPEN (25 checks pass; ir,
-  clocks, electrical and record are open on their pending rows), and `signoff run
-  --release` gives SIGNOFF FAIL (26 checks pass with the lock; ir, clocks, electrical and
-  record fail, since the release bars leave nothing open). Setup and hold are met at every
-  corner in both modes. The misses are slew on 59 pins and capacitance on one (56 of them
-  on links to lanes 1 to 3 that the global router sends round the lane stack), clock slew
-  at TT on 11 pins beside a read-buffer macro, clk_core skew across the hierarchy (105.0
-  ps of 100), and the static drop, whose sign-off figure is the solver's one-node model of
-  a hardened block (a `tool:` row; the own check reads 0.655% of 1%).
+- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-3 gives SIGNOFF PASS
+  (28 checks, the lock included), and `signoff run --release` on the same database gives
+  SIGNOFF PASS (29 checks). The lane came out identical to lane-route-9 and lane-route-10.
+- `ct_top` is not signed off. Its whole run gives SIGNOFF FAIL with 27 checks passed:
+  electrical fails on one pin, `place5877/A` at 342.4 ps of 320 at SS, the far end of a
+  write link from u_lane3 that the post-route repair's last route sent up a side channel
+  on M3; record fails because the run wrote the top's row into runs/signoff.csv, which left
+  the pending row `ct_top:record` with nothing under it (the row is now removed); ir stays
+  open on its `tool:` row (2.37% from the solver's one-node lane model; the own check reads
+  0.655% of 1%). Setup +168.4 ps at SS and hold +2.9 ps at FF are met in both modes, and
+  drc, lvs, equiv, crossings, clocks, goals and levels pass.
+- Every own script of `make signoff` passes on make-signoff-3: final checks, timing per
+  mode and corner, the lane clock report, flat timing in both modes at SS and FF, the
+  clock figures across the hierarchy (clk_core skew 88.0 ps of 100), the crossing-skew
+  reports of both levels, the scan flush, the four-state reset simulation, the divider
+  phase on the final netlists and the hand-off with its check.
 
-The design is therefore not signed off, and the release stands on the best routed
-database, that of make-signoff-2. Every own script was run on it by `make signoff`: final
-checks, timing per mode and corner, the lane clock report, the crossing-skew reports of
-both levels, the scan flush, the four-state reset simulation and the divider phase on the
-final netlists pass; flat timing and the clock figures across the hierarchy report the
-misses listed below.
+The design is therefore not signed off: the top misses one slew limit on the committed flow
+and its static drop stands on a `tool:` row. The slew miss has a found cause and fixes that
+have not been run (Open items).
 
-On the flow after the release (commits 730e073 and 1183884), top-route-18 was run stage
-by stage on lane-route-9's views. It meets every check of the top's sign-off but ir (the
-`tool:` row) and record, and it passes the project's flat timing and clock figures across
-the hierarchy (Since release 1.0). No `make signoff` has run on that flow.
+Release 1.0 is commit 65a607e, from make-signoff-2 (one `make signoff` from a clean
+checkout of 92e027f; runs/release_1.rst): `ct_lane` SIGNOFF PASS, `ct_top` SIGNOFF OPEN
+with 25 checks passed (ir, clocks, electrical and record open). make-signoff-3 meets every
+top figure that release 1.0 missed but the one slew pin.
 
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off
 run at both levels, RTL freeze, the re-planned outline and clock budget, the hand-off
@@ -65,26 +66,26 @@ failing test. No run since the freeze called for one.
 | coverage (`make coverage`, in CI) | 100% of lines and branches at both levels |
 | mutants (`make mutants`, in CI) | bars met at both levels; ct_lane 30 of 30 caught, ct_top 30 of 30 and 19 of 20 control; the one survivor is proved invisible under the read-link protocol (`make rx-empty-proof`, in CI) |
 | lane through placement with its checks (`make ci-flow`) | pass, placed at 52.2% |
-| `make signoff` from a clean checkout | make-signoff-2 (92e027f): every step ran; the lane, lane views, top, both sign-off runs, the own scripts and the hand-off in 244 minutes (runs/release_1.rst) |
-| whole `signoff run` of the lane | make-signoff-2: SIGNOFF PASS (28 checks), and SIGNOFF PASS with `--release` (29 checks, the lock included) |
-| whole `signoff run` of the top | make-signoff-2: SIGNOFF OPEN, 25 checks pass (drc, lvs, equiv, crossings, slack, goals and levels among them); ir, clocks, electrical and record open; `--release`: SIGNOFF FAIL (26 checks pass with the lock; ir, clocks, electrical and record fail, since the release bars leave nothing open) |
-| flat timing across the hierarchy (`make flat-timing`) | setup met in both modes, hold met in func; in shift two top output paths miss hold at FF by up to 0.8 ps |
-| clock figures across the hierarchy (`make hier-clock-report`) | crossing skews pass; clk_core skew 105.0 ps of 100 |
-| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | pass at both levels in mode func at SS and FF (runs/crossing_skew_lane.txt, runs/crossing_skew_top.txt) |
-| lane clock report (`make lane-clock-report`) | pass, loop latency within 1.0 ps of the SDC |
-| floorplan, utilization, SLVT and scan targets (`make final-checks`) | pass at both levels; lane routed at 56.2% |
-| timing per mode and corner (`make final-timing`) | ran at both levels, one mode and corner a session |
-| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on the release database (run beside make-signoff-2) |
-| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | pass on the final netlists of make-signoff-2: 20 chains flushed in 3,584 shift cycles, no control output unknown after reset at either level, and the cut reset and skipped reset fail as they must |
-| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on the final netlists of make-signoff-2 (runs/divider_phase_final.rst) |
-| hand-off views (`make handoff`, `make handoff-check`) | built by make-signoff-2 for both levels with their MANIFEST (commit 92e027f, tree clean), and `make handoff-check` passes on them |
+| `make signoff` from a clean checkout | make-signoff-3 (6e9ac38): every step ran, 264 minutes in all; every step passes but the top's sign-off run (runs/make_signoff_3.rst) |
+| whole `signoff run` of the lane | make-signoff-3: SIGNOFF PASS (28 checks, the lock included), and SIGNOFF PASS with `--release` (29 checks) |
+| whole `signoff run` of the top | make-signoff-3: SIGNOFF FAIL, 27 checks pass; electrical (one slew pin) and record (the pending row that the run made void) fail, ir open on its `tool:` row |
+| flat timing across the hierarchy (`make flat-timing`) | make-signoff-3: met in both modes; setup +115.2 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane) |
+| clock figures across the hierarchy (`make hier-clock-report`) | make-signoff-3: pass; clk_core skew 88.0 ps of 100, crossing skews 59.9 of 80 and 84.0 of 100 ps |
+| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | make-signoff-3: pass at both levels in mode func at SS and FF |
+| lane clock report (`make lane-clock-report`) | make-signoff-3: pass, loop latency within 1.0 ps of the SDC |
+| floorplan, utilization, SLVT and scan targets (`make final-checks`) | make-signoff-3: pass at both levels; lane routed at 56.2% |
+| timing per mode and corner (`make final-timing`) | make-signoff-3: ran at both levels, one mode and corner a session |
+| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on make-signoff-3's database (run after it) |
+| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | make-signoff-3: pass on the final netlists of both levels |
+| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on make-signoff-3's final netlists |
+| hand-off views (`make handoff`, `make handoff-check`) | built by make-signoff-3 for both levels with their MANIFEST, and `make handoff-check` passes on them |
 
 ## Since release 1.0
 
 Three commits after the release change the top's flow, each from causes found on the runs
-before them. None has had a `make signoff` yet, so the release and its figures above stay
-those of make-signoff-2. Their figures are from runs built by hand from top-route-9's
-repaired tree on lane-route-9's views, stage by stage.
+before them. Their figures below were first measured on runs built by hand from
+top-route-9's repaired tree on lane-route-9's views, stage by stage; make-signoff-3 then ran
+the flow with all three from a clean checkout (the last column of the table).
 
 Commit 9c15dea (runs/top_links_1.rst), measured on top-route-12:
 
@@ -113,17 +114,17 @@ Commits 730e073 and 1183884 (runs/top_eco_3.rst), measured on top-route-14 to 18
 - In shift the `axi_*` ports are timed against clk_half, the clock of their logic, as in
   func, and no longer against clk_core, whose registers lie almost all in the lanes.
 
-| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 |
-|---|---|---|---|
-| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns |
-| capacitance | 1 pin over | none over | none over |
-| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps |
-| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps |
-| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps |
-| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps |
-| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps |
-| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) |
-| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass |
+| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 | make-signoff-3 (top-route-20) |
+|---|---|---|---|---|
+| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns | 1 pin, 0.342 ns |
+| capacitance | 1 pin over | none over | none over | none over |
+| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps | 39.5 ps |
+| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps | +2.9 ps |
+| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps | +168.4 ps |
+| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps | 88.0 ps |
+| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps | 84.0 ps |
+| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) | 0.0 and 0.0 ps |
+| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass | FAIL (electrical, record; ir open), 27 checks pass |
 
 <img src="runs/ct_top_route_18.png" width="420" alt="ct_top of top-route-18, on the flow of 1183884: the links to lanes 1 to 3 in straight M7 columns over the lanes">
 
@@ -132,7 +133,7 @@ timing and the clock figures across the hierarchy).
 
 ## Targets
 
-Figures are from make-signoff-2 (commit 92e027f; lane-route-10 and top-route-13) unless a
+Figures are from make-signoff-3 (commit 6e9ac38; lane-route-11 and top-route-20) unless a
 run is named; runs/index.rst has the runs and their commits. The routed figures are from
 sign-off's own extraction unless a script is named.
 
@@ -140,22 +141,22 @@ sign-off's own extraction unless a script is named.
 |---|---|---|---|
 | setup, both modes, SS, lane | 0 ps | func +58.2 ps, shift +1,615 ps | sign-off |
 | hold, both modes, FF, lane | 0 ps | +0.05 ps in both modes | sign-off |
-| setup, top | 0 ps | func +168.1 ps at SS (was -310.4 ps in top-route-7); shift +4,911 ps | sign-off |
-| hold, top | 0 ps | +5.5 ps at FF in both modes, +28.3 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
-| slew and capacitance, top | 320 ps, Liberty's | 59 pins over at SS (worst 0.90 ns), 1 over capacitance (55.1 fF of 46.1) | sign-off |
-| clock pin slew at TT, top | 60 ps | 77.2 ps on 11 of 6,196 pins | sign-off |
-| setup and hold, flat across the hierarchy | 0 ps | setup met in both modes (+127.1 ps worst in func); FF hold met in func (0.0 ps inside the lanes, +6.6 ps on the links, +5.5 ps at the top); in shift -0.8 ps at the top on `u_wr_arbiter/axi_wdata[158]` to its port | `make flat-timing` |
+| setup, top | 0 ps | func +168.4 ps at SS (was -310.4 ps in top-route-7); shift +4,897 ps | sign-off |
+| hold, top | 0 ps | +2.9 ps at FF in both modes, +26.3 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
+| slew and capacitance, top | 320 ps, Liberty's | 1 pin over slew at SS, 342.4 ps at place5877/A (59 pins and 1 over capacitance in release 1.0); no capacitance miss | sign-off |
+| clock pin slew at TT, top | 60 ps | 39.5 ps (77.2 ps on 11 pins in release 1.0) | sign-off |
+| setup and hold, flat across the hierarchy | 0 ps | setup met in both modes (+115.2 ps worst in func, +4,588 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
 | lane utilization, routed | 56% within 2 | 56.2% (52.2% placed, held to 52% within 2) | `make final-checks` |
 | lane die area | at most 9,800 um2 | 9,662 um2 (252.0 x 38.34 um) | sign-off goals |
 | top die area | at most 68,000 um2 | 66,034 um2 (277.92 x 237.6 um) | sign-off goals |
 | top aspect, width over height | 1.15 to 1.25 | 1.170 | sign-off goals |
-| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,628 buffers | `make final-checks` |
+| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,801 buffers | `make final-checks` |
 | insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 307.9 ps, clk_half 270.2 ps, clk_qtr 235.1 ps | `make lane-clock-report` |
-| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 583.4 ps, top clk_half 510.9 ps | `make hier-clock-report` |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 566.2 ps, top clk_half 498.9 ps, lanes' clk_half up to 526.1 ps | `make hier-clock-report` |
 | skew inside a lane, SS | 80 ps | clk_core 59.6 ps, clk_half 29.4 ps, clk_qtr 5.9 ps | `make lane-clock-report` |
-| skew across the hierarchy, SS | 100 ps | clk_core 105.0 ps, cfg_clk 83.2 ps | `make hier-clock-report` |
-| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.7 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
-| crossing skew, lane divider to top divider | 100 ps | 91.2 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 88.0 ps (105.0 ps in release 1.0), cfg_clk 67.4 ps | `make hier-clock-report` |
+| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.9 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
+| crossing skew, lane divider to top divider | 100 ps | 84.0 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
 | divided-clock loop latency in the lane's SDC | the extracted loop, within 2 ps | 0.1 ps (clk_half) and 1.0 ps (clk_qtr) at SS | `make lane-clock-report` |
 | SLVT share | at most 35% | lane 23.4%, top 11.0% | `make final-checks` |
 | static IR drop | 1% lane, 1% top, 2% per rail | lane 0.39% (sign-off); top 0.655% at the lane pins (`make lane-pin-drop`), against sign-off's 2.37% from its one-node lane model (a `tool:` row) | sign-off, `make lane-pin-drop` |
@@ -163,40 +164,47 @@ sign-off's own extraction unless a script is named.
 | frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
 | dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
 | lane size | about 26,000 cells | 25,548 at synthesis, 27,933 placed in the routed lane | sign-off |
-| top's own size | about 15,000 cells | 25,332 at synthesis, 31,983 placed in the routed top (114,915 logic cells at all levels as sign-off counts them) | sign-off |
+| top's own size | about 15,000 cells | 25,332 at synthesis, 32,247 placed in the routed top (114,915 logic cells at all levels as sign-off counts them) | sign-off |
 | timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | present at each corner; only rd_link_last has none | final views |
 
 The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
 is an estimate. Sign-off's clocks check holds clock pins to 60 ps at TT; the lane clock
 report prints the worst clock slew without a verdict.
 
-![ct_lane of release 1.0 (make-signoff-2)](runs/ct_lane_final.png)
+![ct_lane of make-signoff-3 (lane-route-11, identical to release 1.0's lane)](runs/ct_lane_final.png)
 
 ## Open items
 
 Each miss of a sign-off check on the current flow stands in signoff/pending with its
-figure (top-route-18 for the top). runs/closure_2.rst
-has the causes and figures of the last closure pass, runs/closure_1.rst and
-runs/full_pass_2.rst the earlier ones.
+figure (make-signoff-3 for the top). runs/make_signoff_3.rst has the causes and figures of
+the last clean run, runs/top_eco_3.rst, runs/closure_2.rst, runs/closure_1.rst and
+runs/full_pass_2.rst the earlier passes.
 
-- No `make signoff` has run on the flow after the release. Release 1.0's top misses
-  slew on 59 pins and capacitance on one, clock slew at TT on 11 pins and clk_core skew
-  across the hierarchy (105.0 ps of 100), and its flat timing misses hold in shift by 0.8
-  ps. On the flow after the release, top-route-18, built by hand, meets all of them
-  (Since release 1.0), but only a clean `make signoff` closes them.
+- Top slew after the last route (`ct_top:electrical`): in make-signoff-3 one pin,
+  `place5877/A`, reads 342.4 ps of 320 at SS. Its net, a write link from u_lane3's pin
+  `wr_link_data[237]`, met at 196 ps before the post-route repair's last route, which then
+  took it 36 um east on M4, 137 um north on M3 in the side channel and back on M6. The link
+  guides give a straight M7 guide only to links whose guide is over 1.5 times their
+  half-perimeter, and this one (about 209 um for 143) stayed under it; after the last route
+  only threshold voltage swaps follow, and the driver lies inside the lane. Fixes that
+  follow, not made or run: count a link as detoured when its guide leaves the lanes'
+  columns or runs below M7 over a lane, and stop the flow on a slew miss at SS after the
+  last route. top-route-18 and top-route-19, built by hand from another route, had none.
 - Hold after the last route is met by threshold voltage swaps, which run out on some
   paths: on top-route-18 the input `bf_data[65]` into u_lane2 was left at +1.8 ps with no
   slower cell on its path (its launch is a port), and on top-route-16, before the
-  launching register was a candidate, thirteen endpoints. A clean run whose last route
-  moves such an input further would need a cell added and routed.
+  launching register was a candidate, thirteen endpoints. make-signoff-3 needed one swap
+  and met +2.9 ps, but a route that moves such an input further would need a cell added
+  and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
   each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
-  same on top-route-12 and top-route-14 to 19. The own check
+  same on top-route-12, top-route-14 to 19 and make-signoff-3's top-route-20. The own check
   (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
   0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
   is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
-- The top has no row in runs/signoff.csv (the record check). It is to be written from a
-  whole run of the committed flow by `make signoff`, which has not run on it.
+  While it stands, the top's verdict can be SIGNOFF OPEN at best, not PASS.
+- The top's record row in runs/signoff.csv is make-signoff-3's; the pending row that
+  waited for it is removed. The next whole run of the top compares against it.
 - The strip's data paths are not held in their bit columns by regions or guides. The
   measured demand called for 3.24 um more strip and the outline gives 15.1 um; the
   detours that cost 310 ps in top-route-7 are gone.
@@ -210,10 +218,9 @@ runs/full_pass_2.rst the earlier ones.
   release, where the design's own bench binds. The third survivor, on `rx_empty`'s link
   term at `ct_top`, is shown invisible at the ports by a k-induction proof under the
   read-link protocol's assumptions (runs/rx_empty_proof.rst), not by a test.
-- make-signoff-2 ran from a checkout outside the folder that holds the locked limits, so
-  its own two sign-off runs report the lock as not applicable. The two `--release` runs
-  were made from a checkout of the same commit beside it, on make-signoff-2's build folder,
-  and compare the lock.
+- make-signoff-3's step logs of its first six steps were overwritten during the run by a
+  dry run of the signoff target (runs/make_signoff_3.rst); their status rows were written
+  back from the values read before it, and the flow's own stage logs are whole.
 
 ## Running
 
@@ -226,7 +233,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 then holds the placed lane to its floorplan and scan targets; and `signoff run --early` on
 the placed lane; then it writes the lane's timing views, synthesizes the top on them and
 runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean clone of
-commit 1b827ab, with an empty HOME, it took 22 minutes.
+commit 9703557, with an empty HOME and JOBS=6 beside a running `make signoff`, it took 23
+minutes.
 
 | target | what it does |
 |---|---|
