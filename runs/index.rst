@@ -67,6 +67,7 @@ top-route-18    ct_top  6_final       +169.9  0          +2.05  239      0     4
 top-route-19    ct_top  6_final       +169.7  0          +2.2   n/a      0     4,960.3     32,612  69.7%
 lane-route-11   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
 top-route-20    ct_top  6_final       +168.4  0          +2.9   259      0     4,933.5     32,247  69.7%
+top-route-21    ct_top  6_final       +168.0  0          +2.2   259      0     4,933.5     32,247  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -148,6 +149,9 @@ top-route-19    6c0e5c1, top-route-12's filled route through the whole  README (
 lane-route-11   6c0e5c1, make signoff on a clean clone of 6e9ac38       make_signoff_3.rst
                 (make-signoff-3)
 top-route-20    6c0e5c1, the same make signoff run                      make_signoff_3.rst
+top-route-21    6c0e5c1, top-route-20's second repair session through   make_signoff_3.rst
+                the last route with the side-channel test of the link
+                guides, by hand at eight threads
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -225,5 +229,10 @@ lane-route-11 and top-route-20 are the two levels of make-signoff-3, one ``make 
 from a clean clone of 6e9ac38 with an empty build folder at eight threads. The lane came
 out identical to lane-route-9 and lane-route-10. The top's overflow is CUGR's at the
 post-route repair's own global route. The picture ``ct_top_final.png`` is drawn from
-make-signoff-3's GDS; ``ct_lane_final.png`` drawn from it is unchanged. On top-route-18, ``signoff run --only ir`` with signoff
+make-signoff-3's GDS; ``ct_lane_final.png`` drawn from it is unchanged.
+
+top-route-21 was built by hand after make-signoff-3 on a copy of its top: the post-route
+repair's last route and the sessions after it, and the finish, with the link guides' side-channel
+test. Its hold and setup are sign-off's; its placed cells and cell area, as sign-off counts them, equal
+top-route-20's (runs/make_signoff_3.rst). On top-route-18, ``signoff run --only ir`` with signoff
 1.6d read the same 2.3739% VDD and 2.1951% VSS at u_lane3 as before.

@@ -109,10 +109,38 @@ none of them reaches a driver inside a lane. 157 write links reach 160 ps at SS 
 last route, against 111 after the repair's first session; this is the only one over the
 limit.
 
-Fixes that follow from this, not made or run yet: count a link as detoured when its guide
-leaves the lanes' columns for a side channel or runs below M7 over a lane, whatever its
-length; and check the top's slew at SS after the last route, so that a miss there stops the
-flow rather than sign-off. The miss stands in signoff/pending as ``ct_top:electrical``.
+In the guides that the last route used (``5_4_3_eco.odb``), nine links of lanes 1 to 3
+still had a guide below M7 running north or south in a side channel, this one among them
+(an own query of the guides; lanes from x = 12.96 to 264.96 um). The commit after this run
+adds that as a second test to ``flow/ct_top/link_guides.tcl``: a link with such a guide gets
+a straight guide whatever its length.
+
+top-route-21 (after the run)
+----------------------------
+
+top-route-21 runs the post-route repair's last route again on a copy of make-signoff-3's
+top, from its second session's database (``5_4_2_eco.odb``), with the new test, then the
+sessions after the last route and the finish (``make top-eco-vt`` and ``make top-finish``),
+at eight threads. The last route gave 187 of 1,557 links straight guides, against 177 in
+make-signoff-3, and ended with no violation. After it, the flow's own report at SS shows no
+slew miss; ``scripts/net_slew.tcl`` reads ``wr_link_data[1005]`` under 250 ps (342.4 in
+top-route-20), and the worst cell pins at 308.4 ps (a net inside u_wr_arbiter) and 301.5 ps
+(``wr_link_data[952]``). Hold at FF was +0.7 ps after the route and +2.2 ps after two
+threshold voltage swaps; setup +168.4 ps at SS.
+
+Its whole ``signoff run`` (``top_route_21_signoff.txt``), from a checkout beside the locked
+limits, gives SIGNOFF FAIL with 27 checks passed: electrical fails only on the pending row
+``ct_top:electrical``, under which nothing fails any more (the row is removed in the same
+commit as the new test); levels and record fail because the lane's own sign-off run had
+not been copied beside this build, so that sign-off found no run of the lane, took its
+power as 0 (top 40.1 mW against the recorded 191.2) and read an ir drop of 0.62% that
+means nothing. With the lane's run of make-signoff-3 copied in, ``signoff run --only
+ir,power,levels`` gives power and levels PASS and ir OPEN on its ``tool:`` row at the same
+2.3739% VDD and 2.1951% VSS. Setup +168.0 ps at SS, hold +2.2 ps at FF in both modes,
+clock slew 37.9 ps at TT, drc, lvs and the other checks pass.
+
+This is one run by hand on one realization, not a clean ``make signoff`` of the new flow,
+which would route the top from its first global route with the new test.
 
 Own scripts
 -----------

@@ -18,7 +18,12 @@
 #
 # link_guides_straighten returns the number of nets given new guides. A net
 # counts as detoured when its guides are longer than 1.5 times its
-# half-perimeter and 20 um.
+# half-perimeter and 20 um, or when one of its guides below M7 runs more than
+# two gcells north or south in a side channel, east or west of the lanes. The
+# second test was added for make-signoff-3's top, where a link from u_lane3
+# with 209 um of guide for 143 um of half-perimeter ran 137 um north on M3 in
+# the east channel and missed the slew limit at SS by 22 ps; nine links of
+# that route had such a guide after the length test.
 proc link_guides_straighten {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -51,6 +56,22 @@ proc link_guides_straighten {} {
       }
     }
   }
+  # the lanes' east and west edges, outside which lie the side channels
+  set lanes_west ""
+  set lanes_east ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ct_lane"} continue
+    set box [$inst getBBox]
+    if {$lanes_west eq "" || [$box xMin] < $lanes_west} {
+      set lanes_west [$box xMin]
+    }
+    if {$lanes_east eq "" || [$box xMax] > $lanes_east} {
+      set lanes_east [$box xMax]
+    }
+  }
+  if {$lanes_west eq ""} {
+    error "link guides: no ct_lane instance"
+  }
   set changed 0
   set links 0
   foreach net [$block getNets] {
@@ -75,10 +96,15 @@ proc link_guides_straighten {} {
     set guides [$net getGuides]
     if {[llength $guides] == 0} continue
     set length 0
+    set side 0
     foreach guide $guides {
       set box [$guide getBox]
       if {[[$guide getLayer] getName] eq [[$guide getViaLayer] getName]} {
         incr length [expr {max([$box dx] - $step_x, [$box dy] - $step_y, 0)}]
+        if {[[$guide getLayer] getName] ne "M7" && [$box dy] > 2 * $step_y
+            && ([$box xMax] <= $lanes_west || [$box xMin] >= $lanes_east)} {
+          set side 1
+        }
       }
     }
     set p [$lane_pin getBBox]
@@ -88,7 +114,7 @@ proc link_guides_straighten {} {
     set qx [expr {([$q xMin] + [$q xMax]) / 2}]
     set qy [expr {([$q yMin] + [$q yMax]) / 2}]
     set hpwl [expr {abs($px - $qx) + abs($py - $qy)}]
-    if {$length <= 1.5 * $hpwl + 20 * $dbu} continue
+    if {!$side && $length <= 1.5 * $hpwl + 20 * $dbu} continue
 
     set cp [expr {($px - $origin_x) / $step_x}]
     set rp [expr {($py - $origin_y) / $step_y}]

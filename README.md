@@ -19,8 +19,8 @@ The last clean run is make-signoff-3: one `make signoff` from a clean checkout o
 beside the locked limits so that both sign-off runs compare the lock, with an empty build
 folder and an empty HOME at eight threads. Its levels are
 lane-route-11 and top-route-20 (runs/make_signoff_3.rst, runs/index.rst). The commits after
-6e9ac38 change run records, the README, signoff/pending and runs/signoff.csv only; the
-flow, constraints and RTL are those that make-signoff-3 ran.
+6e9ac38 change run records, the README, signoff/pending and runs/signoff.csv, and one flow
+script after the run (below); the constraints and RTL are those that make-signoff-3 ran.
 
 - `ct_lane` is signed off. Its whole `signoff run` in make-signoff-3 gives SIGNOFF PASS
   (28 checks, the lock included), and `signoff run --release` on the same database gives
@@ -39,9 +39,19 @@ flow, constraints and RTL are those that make-signoff-3 ran.
   reports of both levels, the scan flush, the four-state reset simulation, the divider
   phase on the final netlists and the hand-off with its check.
 
-The design is therefore not signed off: the top misses one slew limit on the committed flow
-and its static drop stands on a `tool:` row. The slew miss has a found cause and fixes that
-have not been run (Open items).
+After the run, the commit that records it adds a second detour test to the link guides
+(`flow/ct_top/link_guides.tcl`): a link to lanes 1 to 3 with a guide below M7 running north
+or south in a side channel gets a straight M7 guide whatever its length; nine links of
+make-signoff-3's last route had such a guide, the missed one among them. top-route-21 runs
+the post-route repair's last route again with it, by hand on a copy of make-signoff-3's
+top, and has no slew miss: its whole sign-off run passes every check but
+ir (the `tool:` row) and those that a missing copy of the lane's own run failed in that
+setup (levels and record, with the lanes' power taken as 0), and the void pending row of
+electrical; with the lane's run in place, `--only ir,power,levels` gives power and levels
+PASS and ir OPEN at the same 2.37% (runs/make_signoff_3.rst). No `make signoff` has run on this flow.
+
+The design is therefore not signed off: the last clean run misses one slew limit at the
+top, met since on one run by hand, and the top's static drop stands on a `tool:` row.
 
 Release 1.0 is commit 65a607e, from make-signoff-2 (one `make signoff` from a clean
 checkout of 92e027f; runs/release_1.rst): `ct_lane` SIGNOFF PASS, `ct_top` SIGNOFF OPEN
@@ -180,16 +190,18 @@ figure (make-signoff-3 for the top). runs/make_signoff_3.rst has the causes and 
 the last clean run, runs/top_eco_3.rst, runs/closure_2.rst, runs/closure_1.rst and
 runs/full_pass_2.rst the earlier passes.
 
-- Top slew after the last route (`ct_top:electrical`): in make-signoff-3 one pin,
+- Top slew after the last route: in make-signoff-3 one pin,
   `place5877/A`, reads 342.4 ps of 320 at SS. Its net, a write link from u_lane3's pin
   `wr_link_data[237]`, met at 196 ps before the post-route repair's last route, which then
   took it 36 um east on M4, 137 um north on M3 in the side channel and back on M6. The link
   guides give a straight M7 guide only to links whose guide is over 1.5 times their
   half-perimeter, and this one (about 209 um for 143) stayed under it; after the last route
-  only threshold voltage swaps follow, and the driver lies inside the lane. Fixes that
-  follow, not made or run: count a link as detoured when its guide leaves the lanes'
-  columns or runs below M7 over a lane, and stop the flow on a slew miss at SS after the
-  last route. top-route-18 and top-route-19, built by hand from another route, had none.
+  only threshold voltage swaps follow, and the driver lies inside the lane. The link
+  guides now also straighten a link with a guide in a side channel, and top-route-21, by
+  hand with that test, has no slew miss (worst 308.4 ps); a clean `make signoff` of it has
+  not run. The flow still does not stop on a slew miss at SS after the last route, which
+  is left to sign-off. top-route-18 and top-route-19, built by hand from another route,
+  had none.
 - Hold after the last route is met by threshold voltage swaps, which run out on some
   paths: on top-route-18 the input `bf_data[65]` into u_lane2 was left at +1.8 ps with no
   slower cell on its path (its launch is a port), and on top-route-16, before the
