@@ -111,7 +111,7 @@ limit.
 
 In the guides that the last route used (``5_4_3_eco.odb``), nine links of lanes 1 to 3
 still had a guide below M7 running north or south in a side channel, this one among them
-(an own query of the guides; lanes from x = 12.96 to 264.96 um). The commit after this run
+(``scripts/link_side_guides.tcl``; lanes from x = 12.96 to 264.96 um). Commit 44a5128
 adds that as a second test to ``flow/ct_top/link_guides.tcl``: a link with such a guide gets
 a straight guide whatever its length.
 

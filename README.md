@@ -39,7 +39,7 @@ script after the run (below); the constraints and RTL are those that make-signof
   reports of both levels, the scan flush, the four-state reset simulation, the divider
   phase on the final netlists and the hand-off with its check.
 
-After the run, the commit that records it adds a second detour test to the link guides
+After the run, commit 44a5128 adds a second detour test to the link guides
 (`flow/ct_top/link_guides.tcl`): a link to lanes 1 to 3 with a guide below M7 running north
 or south in a side channel gets a straight M7 guide whatever its length; nine links of
 make-signoff-3's last route had such a guide, the missed one among them. top-route-21 runs
