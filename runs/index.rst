@@ -68,6 +68,8 @@ top-route-19    ct_top  6_final       +169.7  0          +2.2   n/a      0     4
 lane-route-11   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
 top-route-20    ct_top  6_final       +168.4  0          +2.9   259      0     4,933.5     32,247  69.7%
 top-route-21    ct_top  6_final       +168.0  0          +2.2   259      0     4,933.5     32,247  69.7%
+lane-route-12   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
+top-route-22    ct_top  6_final       +168.5  0          +3.4   259      0     4,933.4     32,250  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -152,6 +154,9 @@ top-route-20    6c0e5c1, the same make signoff run                      make_sig
 top-route-21    6c0e5c1, top-route-20's second repair session through   make_signoff_3.rst
                 the last route with the side-channel test of the link
                 guides, by hand at eight threads
+lane-route-12   6c0e5c1, make signoff on a clean clone of 9a01331       make_signoff_4.rst
+                (make-signoff-4)
+top-route-22    6c0e5c1, the same make signoff run                      make_signoff_4.rst
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -236,3 +241,9 @@ repair's last route and the sessions after it, and the finish, with the link gui
 test. Its hold and setup are sign-off's; its placed cells and cell area, as sign-off counts them, equal
 top-route-20's (runs/make_signoff_3.rst). On top-route-18, ``signoff run --only ir`` with signoff
 1.6d read the same 2.3739% VDD and 2.1951% VSS at u_lane3 as before.
+
+lane-route-12 and top-route-22 are the two levels of make-signoff-4, one ``make signoff``
+from a clean clone of 9a01331 (the flow of 44a5128) with an empty build folder at eight
+threads. The lane's database is byte for byte lane-route-11's. The top's overflow is again
+CUGR's at the post-route repair's own global route. The picture ``ct_top_final.png`` is
+drawn from make-signoff-4's GDS.

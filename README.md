@@ -8,55 +8,48 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-<img src="runs/ct_top_final.png" width="420" alt="ct_top of make-signoff-3 (top-route-20): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
+<img src="runs/ct_top_final.png" width="420" alt="ct_top of make-signoff-4 (top-route-22): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
 
 The specification, interface, integration notes and design review are in doc/. The runs
 that decided something are recorded in runs/.
 
 ## Status
 
-The last clean run is make-signoff-3: one `make signoff` from a clean checkout of 6e9ac38,
+The last clean run is make-signoff-4: one `make signoff` from a clean checkout of 9a01331,
 beside the locked limits so that both sign-off runs compare the lock, with an empty build
-folder and an empty HOME at eight threads. Its levels are
-lane-route-11 and top-route-20 (runs/make_signoff_3.rst, runs/index.rst). The commits after
-6e9ac38 change run records, the README, signoff/pending and runs/signoff.csv, and one flow
-script after the run (below); the constraints and RTL are those that make-signoff-3 ran.
+folder and an empty HOME at eight threads. Its levels are lane-route-12 and top-route-22
+(runs/make_signoff_4.rst, runs/index.rst). The commits after 9a01331 change only run
+records (runs/signoff.csv and the picture among them), the README and the text of a
+pending row; the flow, constraints and RTL are those
+that make-signoff-4 ran.
 
-- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-3 gives SIGNOFF PASS
-  (28 checks, the lock included), and `signoff run --release` on the same database gives
-  SIGNOFF PASS (29 checks). The lane came out identical to lane-route-9 and lane-route-10.
-- `ct_top` is not signed off. Its whole run gives SIGNOFF FAIL with 27 checks passed:
-  electrical fails on one pin, `place5877/A` at 342.4 ps of 320 at SS, the far end of a
-  write link from u_lane3 that the post-route repair's last route sent up a side channel
-  on M3; record fails because the run wrote the top's row into runs/signoff.csv, which left
-  the pending row `ct_top:record` with nothing under it (the row is now removed); ir stays
-  open on its `tool:` row (2.37% from the solver's one-node lane model; the own check reads
-  0.655% of 1%). Setup +168.4 ps at SS and hold +2.9 ps at FF are met in both modes, and
-  drc, lvs, equiv, crossings, clocks, goals and levels pass.
-- Every own script of `make signoff` passes on make-signoff-3: final checks, timing per
+- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-4 gives SIGNOFF PASS
+  (28 checks, the lock included). Its database is byte for byte make-signoff-3's, on which
+  `signoff run --release` gave SIGNOFF PASS (29 checks).
+- `ct_top` is not signed off. Its whole run gives SIGNOFF OPEN: 28 checks pass, and ir
+  stays open on its `tool:` row (2.37% VDD and 2.20% VSS from the solver's one-node lane
+  model; the own check `make lane-pin-drop` reads 0.655% of the top's 1% on the same
+  database). Setup +168.5 ps at SS and hold +3.4 ps at FF are met in both modes, no pin is
+  over the slew limit (worst 285.5 ps of 320 at SS), and drc, lvs, equiv, crossings,
+  clocks, electrical, goals and levels pass.
+- Every own script of `make signoff` passes on make-signoff-4: final checks, timing per
   mode and corner, the lane clock report, flat timing in both modes at SS and FF, the
-  clock figures across the hierarchy (clk_core skew 88.0 ps of 100), the crossing-skew
+  clock figures across the hierarchy (clk_core skew 88.3 ps of 100), the crossing-skew
   reports of both levels, the scan flush, the four-state reset simulation, the divider
   phase on the final netlists and the hand-off with its check.
 
-After the run, commit 44a5128 adds a second detour test to the link guides
-(`flow/ct_top/link_guides.tcl`): a link to lanes 1 to 3 with a guide below M7 running north
-or south in a side channel gets a straight M7 guide whatever its length; nine links of
-make-signoff-3's last route had such a guide, the missed one among them. top-route-21 runs
-the post-route repair's last route again with it, by hand on a copy of make-signoff-3's
-top, and has no slew miss: its whole sign-off run passes every check but
-ir (the `tool:` row) and those that a missing copy of the lane's own run failed in that
-setup (levels and record, with the lanes' power taken as 0), and the void pending row of
-electrical; with the lane's run in place, `--only ir,power,levels` gives power and levels
-PASS and ir OPEN at the same 2.37% (runs/make_signoff_3.rst). No `make signoff` has run on this flow.
+make-signoff-3 (6e9ac38) missed one slew pin at the top, a write link that the last route
+sent up a side channel; commit 44a5128 gives such links straight guides, and make-signoff-4
+is the first clean run with it (runs/make_signoff_3.rst, runs/make_signoff_4.rst).
 
-The design is therefore not signed off: the last clean run misses one slew limit at the
-top, met since on one run by hand, and the top's static drop stands on a `tool:` row.
+The design is therefore not signed off at the top: its only open check is the static drop,
+which stands on a `tool:` row of sign-off's model of a hardened block, with the own check
+in its place.
 
 Release 1.0 is commit 65a607e, from make-signoff-2 (one `make signoff` from a clean
 checkout of 92e027f; runs/release_1.rst): `ct_lane` SIGNOFF PASS, `ct_top` SIGNOFF OPEN
-with 25 checks passed (ir, clocks, electrical and record open). make-signoff-3 meets every
-top figure that release 1.0 missed but the one slew pin.
+with 25 checks passed (ir, clocks, electrical and record open). make-signoff-4 meets every
+top figure that release 1.0 missed, and the top's verdict is open on the ir `tool:` row alone.
 
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off
 run at both levels, RTL freeze, the re-planned outline and clock budget, the hand-off
@@ -76,26 +69,27 @@ failing test. No run since the freeze called for one.
 | coverage (`make coverage`, in CI) | 100% of lines and branches at both levels |
 | mutants (`make mutants`, in CI) | bars met at both levels; ct_lane 30 of 30 caught, ct_top 30 of 30 and 19 of 20 control; the one survivor is proved invisible under the read-link protocol (`make rx-empty-proof`, in CI) |
 | lane through placement with its checks (`make ci-flow`) | pass, placed at 52.2% |
-| `make signoff` from a clean checkout | make-signoff-3 (6e9ac38): every step ran, 264 minutes in all; every step passes but the top's sign-off run (runs/make_signoff_3.rst) |
-| whole `signoff run` of the lane | make-signoff-3: SIGNOFF PASS (28 checks, the lock included), and SIGNOFF PASS with `--release` (29 checks) |
-| whole `signoff run` of the top | make-signoff-3: SIGNOFF FAIL, 27 checks pass; electrical (one slew pin) and record (the pending row that the run made void) fail, ir open on its `tool:` row |
-| flat timing across the hierarchy (`make flat-timing`) | make-signoff-3: met in both modes; setup +115.2 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane) |
-| clock figures across the hierarchy (`make hier-clock-report`) | make-signoff-3: pass; clk_core skew 88.0 ps of 100, crossing skews 59.9 of 80 and 84.0 of 100 ps |
-| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | make-signoff-3: pass at both levels in mode func at SS and FF |
-| lane clock report (`make lane-clock-report`) | make-signoff-3: pass, loop latency within 1.0 ps of the SDC |
-| floorplan, utilization, SLVT and scan targets (`make final-checks`) | make-signoff-3: pass at both levels; lane routed at 56.2% |
-| timing per mode and corner (`make final-timing`) | make-signoff-3: ran at both levels, one mode and corner a session |
-| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on make-signoff-3's database (run after it) |
-| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | make-signoff-3: pass on the final netlists of both levels |
-| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on make-signoff-3's final netlists |
-| hand-off views (`make handoff`, `make handoff-check`) | built by make-signoff-3 for both levels with their MANIFEST, and `make handoff-check` passes on them |
+| `make signoff` from a clean checkout | make-signoff-4 (9a01331): every step ran, 278 minutes in all; every step passes, and the top's sign-off run is OPEN (runs/make_signoff_4.rst) |
+| whole `signoff run` of the lane | make-signoff-4: SIGNOFF PASS (28 checks, the lock included); SIGNOFF PASS with `--release` (29 checks) on the same database in make-signoff-3 |
+| whole `signoff run` of the top | make-signoff-4: SIGNOFF OPEN, 28 checks pass; ir open on its `tool:` row |
+| flat timing across the hierarchy (`make flat-timing`) | make-signoff-4: met in both modes; setup +115.3 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane) |
+| clock figures across the hierarchy (`make hier-clock-report`) | make-signoff-4: pass; clk_core skew 88.3 ps of 100, crossing skews 59.9 of 80 and 82.9 of 100 ps |
+| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | make-signoff-4: pass at both levels in mode func at SS and FF |
+| lane clock report (`make lane-clock-report`) | make-signoff-4: pass, loop latency within 1.0 ps of the SDC |
+| floorplan, utilization, SLVT and scan targets (`make final-checks`) | make-signoff-4: pass at both levels; lane routed at 56.2% |
+| timing per mode and corner (`make final-timing`) | make-signoff-4: ran at both levels, one mode and corner a session |
+| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on make-signoff-4's database (run after it), as on make-signoff-3's |
+| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | make-signoff-4: pass on the final netlists of both levels |
+| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on make-signoff-4's final netlists |
+| hand-off views (`make handoff`, `make handoff-check`) | built by make-signoff-4 for both levels with their MANIFEST, and `make handoff-check` passes on them |
 
 ## Since release 1.0
 
-Three commits after the release change the top's flow, each from causes found on the runs
-before them. Their figures below were first measured on runs built by hand from
-top-route-9's repaired tree on lane-route-9's views, stage by stage; make-signoff-3 then ran
-the flow with all three from a clean checkout (the last column of the table).
+Four commits after the release change the top's flow, each from causes found on the runs
+before them. The figures of the first three below were first measured on runs built by
+hand from top-route-9's repaired tree on lane-route-9's views, stage by stage;
+make-signoff-3 then ran the flow with those three from a clean checkout, and
+make-signoff-4 with all four (the last two columns of the table).
 
 Commit 9c15dea (runs/top_links_1.rst), measured on top-route-12:
 
@@ -124,17 +118,24 @@ Commits 730e073 and 1183884 (runs/top_eco_3.rst), measured on top-route-14 to 18
 - In shift the `axi_*` ports are timed against clk_half, the clock of their logic, as in
   func, and no longer against clk_core, whose registers lie almost all in the lanes.
 
-| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 | make-signoff-3 (top-route-20) |
-|---|---|---|---|---|
-| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns | 1 pin, 0.342 ns |
-| capacitance | 1 pin over | none over | none over | none over |
-| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps | 39.5 ps |
-| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps | +2.9 ps |
-| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps | +168.4 ps |
-| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps | 88.0 ps |
-| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps | 84.0 ps |
-| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) | 0.0 and 0.0 ps |
-| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass | FAIL (electrical, record; ir open), 27 checks pass |
+Commit 44a5128 (runs/make_signoff_3.rst), from make-signoff-3's one slew miss:
+
+- A link to lanes 1 to 3 with a guide below M7 running north or south in a side channel
+  now gets a straight guide whatever its length; before, only links whose guides were over
+  1.5 times their half-perimeter did, and make-signoff-3's last route sent one such link
+  137 um up the east side channel on M3 (342.4 ps of slew at SS).
+
+| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 | make-signoff-3 (top-route-20) | make-signoff-4 (top-route-22) |
+|---|---|---|---|---|---|
+| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns | 1 pin, 0.342 ns | none, worst 0.286 ns |
+| capacitance | 1 pin over | none over | none over | none over | none over |
+| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps | 39.5 ps | 37.5 ps |
+| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps | +2.9 ps | +3.4 ps |
+| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps | +168.4 ps | +168.5 ps |
+| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps | 88.0 ps | 88.3 ps |
+| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps | 84.0 ps | 82.9 ps |
+| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) | 0.0 and 0.0 ps | 0.0 and 0.0 ps |
+| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass | FAIL (electrical, record; ir open), 27 checks pass | OPEN (ir), 28 checks pass |
 
 <img src="runs/ct_top_route_18.png" width="420" alt="ct_top of top-route-18, on the flow of 1183884: the links to lanes 1 to 3 in straight M7 columns over the lanes">
 
@@ -143,7 +144,7 @@ timing and the clock figures across the hierarchy).
 
 ## Targets
 
-Figures are from make-signoff-3 (commit 6e9ac38; lane-route-11 and top-route-20) unless a
+Figures are from make-signoff-4 (commit 9a01331; lane-route-12 and top-route-22) unless a
 run is named; runs/index.rst has the runs and their commits. The routed figures are from
 sign-off's own extraction unless a script is named.
 
@@ -151,22 +152,22 @@ sign-off's own extraction unless a script is named.
 |---|---|---|---|
 | setup, both modes, SS, lane | 0 ps | func +58.2 ps, shift +1,615 ps | sign-off |
 | hold, both modes, FF, lane | 0 ps | +0.05 ps in both modes | sign-off |
-| setup, top | 0 ps | func +168.4 ps at SS (was -310.4 ps in top-route-7); shift +4,897 ps | sign-off |
-| hold, top | 0 ps | +2.9 ps at FF in both modes, +26.3 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
-| slew and capacitance, top | 320 ps, Liberty's | 1 pin over slew at SS, 342.4 ps at place5877/A (59 pins and 1 over capacitance in release 1.0); no capacitance miss | sign-off |
-| clock pin slew at TT, top | 60 ps | 39.5 ps (77.2 ps on 11 pins in release 1.0) | sign-off |
-| setup and hold, flat across the hierarchy | 0 ps | setup met in both modes (+115.2 ps worst in func, +4,588 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
+| setup, top | 0 ps | func +168.5 ps at SS (was -310.4 ps in top-route-7); shift +4,900 ps | sign-off |
+| hold, top | 0 ps | +3.4 ps at FF in both modes, +25.0 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
+| slew and capacitance, top | 320 ps, Liberty's | no pin over; worst slew 285.5 ps at SS (one pin at 342.4 ps in make-signoff-3, 59 pins and 1 over capacitance in release 1.0) | sign-off |
+| clock pin slew at TT, top | 60 ps | 37.5 ps (77.2 ps on 11 pins in release 1.0) | sign-off |
+| setup and hold, flat across the hierarchy | 0 ps | setup met in both modes (+115.3 ps worst in func, +4,580 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
 | lane utilization, routed | 56% within 2 | 56.2% (52.2% placed, held to 52% within 2) | `make final-checks` |
 | lane die area | at most 9,800 um2 | 9,662 um2 (252.0 x 38.34 um) | sign-off goals |
 | top die area | at most 68,000 um2 | 66,034 um2 (277.92 x 237.6 um) | sign-off goals |
 | top aspect, width over height | 1.15 to 1.25 | 1.170 | sign-off goals |
-| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,801 buffers | `make final-checks` |
+| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,804 buffers | `make final-checks` |
 | insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 307.9 ps, clk_half 270.2 ps, clk_qtr 235.1 ps | `make lane-clock-report` |
-| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 566.2 ps, top clk_half 498.9 ps, lanes' clk_half up to 526.1 ps | `make hier-clock-report` |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 566.2 ps, top clk_half 500.1 ps, lanes' clk_half up to 526.1 ps | `make hier-clock-report` |
 | skew inside a lane, SS | 80 ps | clk_core 59.6 ps, clk_half 29.4 ps, clk_qtr 5.9 ps | `make lane-clock-report` |
-| skew across the hierarchy, SS | 100 ps | clk_core 88.0 ps (105.0 ps in release 1.0), cfg_clk 67.4 ps | `make hier-clock-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 88.3 ps (105.0 ps in release 1.0), cfg_clk 69.6 ps | `make hier-clock-report` |
 | crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.9 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
-| crossing skew, lane divider to top divider | 100 ps | 84.0 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
+| crossing skew, lane divider to top divider | 100 ps | 82.9 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
 | divided-clock loop latency in the lane's SDC | the extracted loop, within 2 ps | 0.1 ps (clk_half) and 1.0 ps (clk_qtr) at SS | `make lane-clock-report` |
 | SLVT share | at most 35% | lane 23.4%, top 11.0% | `make final-checks` |
 | static IR drop | 1% lane, 1% top, 2% per rail | lane 0.39% (sign-off); top 0.655% at the lane pins (`make lane-pin-drop`), against sign-off's 2.37% from its one-node lane model (a `tool:` row) | sign-off, `make lane-pin-drop` |
@@ -174,49 +175,45 @@ sign-off's own extraction unless a script is named.
 | frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
 | dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
 | lane size | about 26,000 cells | 25,548 at synthesis, 27,933 placed in the routed lane | sign-off |
-| top's own size | about 15,000 cells | 25,332 at synthesis, 32,247 placed in the routed top (114,915 logic cells at all levels as sign-off counts them) | sign-off |
+| top's own size | about 15,000 cells | 25,332 at synthesis, 32,250 placed in the routed top (114,915 logic cells at all levels as sign-off counts them) | sign-off |
 | timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | present at each corner; only rd_link_last has none | final views |
 
 The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
 is an estimate. Sign-off's clocks check holds clock pins to 60 ps at TT; the lane clock
 report prints the worst clock slew without a verdict.
 
-![ct_lane of make-signoff-3 (lane-route-11, identical to release 1.0's lane)](runs/ct_lane_final.png)
+![ct_lane of make-signoff-4 (lane-route-12, identical to release 1.0's lane)](runs/ct_lane_final.png)
 
 ## Open items
 
 Each miss of a sign-off check on the current flow stands in signoff/pending with its
-figure (make-signoff-3 for the top). runs/make_signoff_3.rst has the causes and figures of
-the last clean run, runs/top_eco_3.rst, runs/closure_2.rst, runs/closure_1.rst and
-runs/full_pass_2.rst the earlier passes.
+figure (make-signoff-4 for the top). runs/make_signoff_4.rst has the figures of the last
+clean run, runs/make_signoff_3.rst, runs/top_eco_3.rst, runs/closure_2.rst,
+runs/closure_1.rst and runs/full_pass_2.rst the earlier passes.
 
-- Top slew after the last route: in make-signoff-3 one pin,
-  `place5877/A`, reads 342.4 ps of 320 at SS. Its net, a write link from u_lane3's pin
-  `wr_link_data[237]`, met at 196 ps before the post-route repair's last route, which then
-  took it 36 um east on M4, 137 um north on M3 in the side channel and back on M6. The link
-  guides give a straight M7 guide only to links whose guide is over 1.5 times their
-  half-perimeter, and this one (about 209 um for 143) stayed under it; after the last route
-  only threshold voltage swaps follow, and the driver lies inside the lane. The link
-  guides now also straighten a link with a guide in a side channel, and top-route-21, by
-  hand with that test, has no slew miss (worst 308.4 ps); a clean `make signoff` of it has
-  not run. The flow still does not stop on a slew miss at SS after the last route, which
-  is left to sign-off. top-route-18 and top-route-19, built by hand from another route,
-  had none.
+- Top slew after the last route: make-signoff-4 has no pin over the limit (worst 285.5 ps
+  at SS). In make-signoff-3 one write link from u_lane3, `wr_link_data[1005]`, read
+  342.4 ps at `place5877/A` after the post-route repair's last route took it 137 um up the
+  east side channel on M3; the link guides now give such links straight guides (44a5128).
+  The flow still does not stop on a slew miss at SS after the last route, which is left to
+  sign-off, and after that route only threshold voltage swaps follow, which cannot reach a
+  driver inside a lane.
 - Hold after the last route is met by threshold voltage swaps, which run out on some
   paths: on top-route-18 the input `bf_data[65]` into u_lane2 was left at +1.8 ps with no
   slower cell on its path (its launch is a port), and on top-route-16, before the
-  launching register was a candidate, thirteen endpoints. make-signoff-3 needed one swap
-  and met +2.9 ps, but a route that moves such an input further would need a cell added
+  launching register was a candidate, thirteen endpoints. make-signoff-3 and make-signoff-4
+  each needed one swap and met +2.9 and +3.4 ps, but a route that moves such an input further would need a cell added
   and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
   each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
-  same on top-route-12, top-route-14 to 19 and make-signoff-3's top-route-20. The own check
+  same on top-route-12, top-route-14 to 19, make-signoff-3's top-route-20 and
+  make-signoff-4's top-route-22. The own check
   (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
   0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
   is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
   While it stands, the top's verdict can be SIGNOFF OPEN at best, not PASS.
-- The top's record row in runs/signoff.csv is make-signoff-3's; the pending row that
-  waited for it is removed. The next whole run of the top compares against it.
+- The records in runs/signoff.csv are make-signoff-4's, written with `--record`; the next
+  whole run of either level compares against them.
 - The strip's data paths are not held in their bit columns by regions or guides. The
   measured demand called for 3.24 um more strip and the outline gives 15.1 um; the
   detours that cost 310 ps in top-route-7 are gone.
