@@ -738,10 +738,19 @@ that every lane register lay after the top's and clk_core's skew across the hier
 101.0 ps (top-route-12). The first session of the post-route repair therefore measures, on
 the routed database at SS, each lane's pin arrival plus the lane's own latest clk_core
 register (307.9 ps, from the lane's clock report of the routed lane) against the top's
-earliest clk_core register, and while that lies more than 90 ps after it, makes the lane's
+earliest clk_core register, and while that lies more than 85 ps after it, makes the lane's
 delay buffers faster by one threshold voltage step at a time on the same footprints and
-wires. Clock nets are
-routed on M4 to M7 without the tree's non-default rule. Hold repair then takes only what the arrivals leave.
+wires. It does so again after the post-route repair's last route. That route can leave a
+lane over 85 ps with every delay buffer already SLVT: in make-signoff-5 u_lane1 ended at
+99.5 ps and u_lane3 at 86.8 ps, and clk_core's skew across the hierarchy at 105.5 ps. The
+route fix after that route (flow/ct_top/route_fix.tcl) therefore measures each lane with
+its delay buffers all made SLVT, and a lane still over 85 ps loses the delay buffer that
+drives its pin. Its other delay buffers go back to RVT, the net to the pin is routed
+again, and the threshold voltage step after the route fix makes them faster only as far
+as the lane needs. On make-signoff-5's database that left the four lanes at 82.7 to 84.8
+ps and the skew across the hierarchy at 91.5 ps (top-route-25). Clock nets are routed on
+M4 to M7 without the tree's non-default rule. Hold repair then takes only what the
+arrivals leave.
 
 The divided trees start at the outputs of the divider's clock gates. The gates' clock pins
 are tapped early from the tree, because core-to-half and core-to-quarter paths lose setup

@@ -328,7 +328,9 @@ TOP_ECO_CAP_MARGIN ?= 20
 # half the slew limit of the slow corner's Liberty (320 ps): see flow/eco.tcl
 TOP_ECO_DRIVER_SLEW ?= 160
 # clk_core skew across the hierarchy held to 85 of its 100 ps by the first
-# session and again after the last route (flow/eco.tcl, lane_clock), on the
+# session and again after the last route (flow/eco.tcl, lane_clock), and by
+# the route fix where the lane's delay buffers are all SLVT already
+# (flow/ct_top/route_fix.tcl), on the
 # lane's own insertion at the slow corner from its clock report of the routed
 # lane. Flat timing, which drives the clock port with no cell, read the top's
 # earliest clk_core register 9 ps earlier than this estimate (97.3 ps against
@@ -363,15 +365,17 @@ top-eco:
 	$(MAKE) --no-print-directory top-eco-vt
 
 # The last route's nets over the slew limit at SS and the nets that its
-# detailed router left in a violation are routed again alone
-# (flow/ct_top/route_fix.tcl). It stops the flow if any is left.
+# detailed router left in a violation are routed again alone, and a lane
+# too late for its SLVT delay buffers loses one of them
+# (flow/ct_top/route_fix.tcl). It stops the flow if a violation or a slew
+# miss is left.
 .PHONY: top-route-fix
 top-route-fix:
 	rm -f $(TOP_RESULTS)/5_4_3_fix.odb $(TOP_RESULTS)/5_4_3_fix.spef
 	test -f $(TOP_RESULTS)/5_4_3_eco.odb
 	$(TOP_BACK_END) RUN_SCRIPT=$(CURDIR)/flow/ct_top/route_fix.tcl RUN_LOG_NAME_STEM=5_4_3_route_fix \
 	  FIX_INPUT=5_4_3_eco.odb FIX_OUTPUT=5_4_3_fix.odb FIX_SPEF=5_4_3_eco_after.spef FIX_DRC=5_4_3_eco_drc.rpt \
-	  CORNERS=slow run
+	  ECO_CORE_SKEW=$(TOP_ECO_CORE_SKEW) ECO_LANE_INSERTION=$$(cat $(TOP_ECO_LANE_CLOCK)/insertion) CORNERS=slow run
 	test -f $(TOP_RESULTS)/5_4_3_fix.odb -a -f $(TOP_RESULTS)/5_4_3_fix.spef
 
 # The lanes' clock arrival at SS, then hold at FF one mode a session, on the

@@ -7,12 +7,16 @@
 # column free of straps and down at the sink, a link to a cell in a side
 # channel a guide through the channels, any other net keeps its guides, and
 # the detailed router routes them around the wires in place.
-# No cell changes, so fill, placement and the other wires stay.
-foreach name {FIX_INPUT FIX_OUTPUT FIX_SPEF FIX_DRC} {
+# A lane whose clk_core pin the last route left too late for the threshold
+# voltage of its delay buffers to mend also loses one delay buffer (below).
+# Otherwise no cell changes, so fill, placement and the other wires stay.
+foreach name {FIX_INPUT FIX_OUTPUT FIX_SPEF FIX_DRC ECO_CORE_SKEW ECO_LANE_INSERTION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
 }
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/ct_top/clock_families.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(FIX_INPUT)
@@ -232,15 +236,125 @@ proc channel_guides {net} {
   return 1
 }
 
+# The lanes' clk_core pins, routed. The threshold voltage session after this
+# one (flow/eco.tcl, lane_clock) makes a lane's delay buffers faster until
+# its latest register, the pin's arrival plus ECO_LANE_INSERTION, lies within
+# ECO_CORE_SKEW of the top's earliest clk_core register. Where they are all
+# SLVT already and the lane is still over, no threshold voltage mends it:
+# make-signoff-5's last route left u_lane1 at 99.5 ps and u_lane3 at 86.8 ps
+# of 85 with SLVT buffers only, and the skew across the hierarchy at 105.5 ps
+# of 100. A lane that is over with its delay buffers all made SLVT, which
+# is measured here, loses the delay buffer that drives its pin, and its
+# other delay buffers go back to RVT, so that the session after this one
+# speeds them up only as far as the lane needs and the lane stays as close
+# to the others as it can. On make-signoff-5's database u_lane1 and u_lane3
+# each lost one, came out at 111.5 and 84.8 ps, and the session after this
+# one left the four lanes at 82.7 to 84.8 ps (top-route-25). The net that
+# then drives the pin takes the removed net's guides as well as its own and
+# is routed again with the nets below, and the gap is filled.
+proc earliest_core_register {} {
+  set others [dict create]
+  foreach other [all_clocks] {
+    if {[get_name $other] ne "clk_core" && [get_property $other is_generated]} {
+      foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+        dict set others [get_full_name $pin] 1
+      }
+    }
+  }
+  set earliest ""
+  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    if {[dict exists $others [get_full_name $pin]]} continue
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "route fix: no clk_core register at the top"
+  }
+  return $earliest
+}
+set earliest [earliest_core_register]
+set clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ct_lane"} continue
+  set lane [$inst getName]
+  set late [expr {[get_property [get_pins $lane/clk_core] arrival_max_rise] + $::env(ECO_LANE_INSERTION) - $earliest}]
+  set buffers [lmap buffer [$block getInsts] {
+    if {![string match clock_delay_*_${lane}_* [$buffer getName]]} continue
+    set buffer
+  }]
+  # the lane with every delay buffer in SLVT, then as it was
+  set masters [lmap buffer $buffers { $buffer getMaster }]
+  foreach buffer $buffers {
+    set master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$buffer getMaster] getName] _SL]]
+    if {$master eq "NULL"} {
+      error "route fix: no SLVT master for [$buffer getName]"
+    }
+    set dont_touch [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $master
+    $buffer setDoNotTouch $dont_touch
+  }
+  set fastest [expr {[get_property [get_pins $lane/clk_core] arrival_max_rise] + $::env(ECO_LANE_INSERTION) - $earliest}]
+  foreach buffer $buffers master $masters {
+    set dont_touch [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    $buffer swapMaster $master
+    $buffer setDoNotTouch $dont_touch
+  }
+  if {$fastest <= $::env(ECO_CORE_SKEW)} {
+    utl::info FLW 99 "route fix: $lane's latest register [format %.1f $late] ps after the top's earliest clk_core register,\
+      [format %.1f $fastest] ps with its [llength $buffers] delay buffers in SLVT"
+    continue
+  }
+  set pin_net [[$inst findITerm clk_core] getNet]
+  set buffer [[$pin_net getFirstOutput] getInst]
+  if {[llength $buffers] < 2 || [lsearch -exact $buffers $buffer] < 0} {
+    error "route fix: $lane is [format %.1f $late] ps late on SLVT delay buffers, and [$buffer getName],\
+      which drives its pin, is not one of two or more"
+  }
+  set net [[$buffer findITerm A] getNet]
+  foreach guide [$pin_net getGuides] {
+    odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+  }
+  set name [$buffer getName]
+  remove_delay $buffer
+  set kept {}
+  foreach other $buffers {
+    if {$other eq $buffer} continue
+    set master [[ord::get_db] findMaster [regsub {_SL$} [[$other getMaster] getName] _R]]
+    if {$master eq "NULL"} {
+      error "route fix: no RVT master for [$other getName]"
+    }
+    set dont_touch [$other isDoNotTouch]
+    $other setDoNotTouch 0
+    $other swapMaster $master
+    $other setDoNotTouch $dont_touch
+    lappend kept [$other getName]
+  }
+  lappend clock_nets [$net getName]
+  utl::info FLW 99 "route fix: $lane's latest register [format %.1f $late] ps after the top's earliest clk_core register,\
+    [format %.1f $fastest] ps with its [llength $buffers] delay buffers in SLVT; $name removed, [join $kept {, }] in RVT, [$net getName] routed again to its pin"
+}
+if {[llength $clock_nets] != 0} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+
 set nets {}
 set straightened 0
 set channelled 0
-foreach name [lsort -unique [concat $slow_nets $drc_nets]] {
+foreach name [lsort -unique [concat $slow_nets $drc_nets $clock_nets]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route fix: no net $name"
   }
-  if {[channel_guides $net]} {
+  if {$name in $clock_nets} {
+    # its own guides and the removed net's
+  } elseif {[channel_guides $net]} {
     incr channelled
   } elseif {$name in $slow_nets} {
     incr straightened [straight_guides $net]
@@ -292,5 +406,10 @@ report_check_types -max_slew -max_capacitance -violators
 set left [over_limit]
 if {[llength $left] != 0} {
   error "route fix: [llength $left] nets still over the slew limit ([join $left {, }])"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ct_lane"} continue
+  set late [expr {[get_property [get_pins [$inst getName]/clk_core] arrival_max_rise] + $::env(ECO_LANE_INSERTION) - [earliest_core_register]}]
+  utl::info FLW 99 "route fix: [$inst getName]'s latest register now [format %.1f $late] ps after the top's earliest clk_core register"
 }
 utl::info FLW 99 "route fix: [llength $nets] nets routed again, none over the slew limit, no violation"
