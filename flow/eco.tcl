@@ -216,27 +216,7 @@ foreach kind $::env(ECO_KINDS) {
       # route, which moved the top's earliest clk_core register 10 ps earlier
       # and left the skew 97.3 ps flat against 88.1 estimated (top-route-16).
       source $flow_dir/ct_top/clock_families.tcl
-      set others [dict create]
-      foreach other [all_clocks] {
-        if {[get_name $other] ne "clk_core" && [get_property $other is_generated]} {
-          foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
-            dict set others [get_full_name $pin] 1
-          }
-        }
-      }
-      set earliest ""
-      foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
-        if {[dict exists $others [get_full_name $pin]]} continue
-        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$earliest eq "" || $arrival < $earliest} {
-          set earliest $arrival
-        }
-      }
-      if {$earliest eq ""} {
-        error "no clk_core register at the top"
-      }
+      set earliest [earliest_core_register]
       set faster {R L L SL}
       foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "ct_lane"} continue

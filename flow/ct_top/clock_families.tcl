@@ -209,3 +209,30 @@ proc equalize_lanes {master prefix} {
   }
   return $total
 }
+
+# arrival of the top's earliest clk_core register, at the top itself: no
+# lane, no clock gate, and no register of a clock generated from clk_core
+proc earliest_core_register {} {
+  set others [dict create]
+  foreach other [all_clocks] {
+    if {[get_name $other] ne "clk_core" && [get_property $other is_generated]} {
+      foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
+        dict set others [get_full_name $pin] 1
+      }
+    }
+  }
+  set earliest ""
+  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    if {[dict exists $others [get_full_name $pin]]} continue
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "no clk_core register at the top"
+  }
+  return $earliest
+}

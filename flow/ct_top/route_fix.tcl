@@ -252,30 +252,6 @@ proc channel_guides {net} {
 # one left the four lanes at 82.7 to 84.8 ps (top-route-25). The net that
 # then drives the pin takes the removed net's guides as well as its own and
 # is routed again with the nets below, and the gap is filled.
-proc earliest_core_register {} {
-  set others [dict create]
-  foreach other [all_clocks] {
-    if {[get_name $other] ne "clk_core" && [get_property $other is_generated]} {
-      foreach pin [all_registers -clock $other -edge_triggered -clock_pins] {
-        dict set others [get_full_name $pin] 1
-      }
-    }
-  }
-  set earliest ""
-  foreach pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
-    if {[dict exists $others [get_full_name $pin]]} continue
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$earliest eq "" || $arrival < $earliest} {
-      set earliest $arrival
-    }
-  }
-  if {$earliest eq ""} {
-    error "route fix: no clk_core register at the top"
-  }
-  return $earliest
-}
 set earliest [earliest_core_register]
 set clock_nets {}
 foreach inst [$block getInsts] {
