@@ -73,6 +73,10 @@ top-route-22    ct_top  6_final       +168.5  0          +3.4   259      0     4
 lane-route-13   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
 top-route-23    ct_top  6_final       +136.4  0          +1.9   291      4     4,929.0     32,210  69.7%
 top-route-24    ct_top  6_final       +136.4  0          +2.3   291      0     4,929.0     32,210  69.7%
+top-route-25    ct_top  6_final       +136.4  0          +2.3   291      0     4,928.8     32,208  69.7%
+lane-route-14   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
+top-route-26    ct_top  6_final       +140.9  0          +2.6   242      0     4,925.7     32,182  69.7%
+top-route-27    ct_top  6_final       +140.9  0          +2.6   242      0     4,925.6     32,181  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -166,6 +170,15 @@ top-route-23    053db78, the same make signoff run                      make_sig
 top-route-24    053db78, top-route-23's last route through the route    make_signoff_5.rst
                 fix, threshold voltage sessions and finish of
                 6851cf6, by hand at eight threads
+top-route-25    053db78, top-route-23's last route through the route    make_signoff_6.rst
+                fix with the lanes' clock step of dd3c1f6, threshold
+                voltage sessions and finish, by hand at eight threads
+lane-route-14   053db78, make signoff on a clean clone of 8dbfa78        make_signoff_6.rst
+                (make-signoff-6)
+top-route-26    053db78, the same make signoff run                      make_signoff_6.rst
+top-route-27    053db78, top-route-26's last route through the route    make_signoff_6.rst
+                fix of dd3c1f6, threshold voltage sessions and
+                finish, by hand at eight threads
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -261,4 +274,12 @@ from a clean clone of 053db78 with an empty build folder at eight threads. The l
 record row and routed picture are those of lane-route-12. top-route-23's DRC column counts
 sign-off's routing markers of its one short; the overflow is CUGR's at the post-route
 repair's own global route. top-route-24 is top-route-23 after the route fix of 6851cf6,
-which routed four nets again, and the picture ``ct_top_final.png`` is drawn from its GDS.
+which routed four nets again.
+
+top-route-25 is top-route-23 after the route fix of dd3c1f6, which also took one delay
+buffer from the clock branches of u_lane1 and u_lane3. lane-route-14 and top-route-26 are
+the two levels of make-signoff-6, one ``make signoff`` from a clean clone of 8dbfa78 with
+an empty build folder at eight threads. The lane's database is byte for byte
+lane-route-13's; the top's differs from top-route-23's from the clock balance's database
+on. top-route-27 is top-route-26 after the route fix of dd3c1f6, which took one delay
+buffer from u_lane1's branch, and the picture ``ct_top_final.png`` is drawn from its GDS.

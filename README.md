@@ -8,44 +8,48 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-<img src="runs/ct_top_final.png" width="420" alt="ct_top of top-route-24 (make-signoff-5 with its route fix): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
+<img src="runs/ct_top_final.png" width="420" alt="ct_top of top-route-27 (make-signoff-6 with the route fix of dd3c1f6): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
 
 The specification, interface, integration notes and design review are in doc/. The runs
 that decided something are recorded in runs/.
 
 ## Status
 
-The last clean run is make-signoff-5: one `make signoff` from a clean checkout of 053db78,
+The last clean run is make-signoff-6: one `make signoff` from a clean checkout of 8dbfa78,
 beside the locked limits so that both sign-off runs compare the lock, with an empty build
-folder and an empty HOME at eight threads (runs/make_signoff_5.rst). 053db78 mends the
-round-robin arbiters' signed index and makes flat timing fail on a negative slack. Its
-levels are lane-route-13 and top-route-23. Its top failed sign-off on three slew pins and
-one short left by the post-route repair's last route, so commit 6851cf6 adds a route fix
-after that route, and it was run by hand on make-signoff-5's build with the rest of the
-top's back end and every top step after it (top-route-24). No clean `make signoff` with
-the route fix in the flow has run yet. The commits after 6851cf6 change only run records,
-the README and signoff/pending.
+folder and an empty HOME at eight threads (runs/make_signoff_6.rst). 8dbfa78 holds the
+mended round-robin arbiters (053db78), flat timing that fails on a negative slack, and the
+route fix after the post-route repair's last route (6851cf6). Its levels are lane-route-14
+and top-route-26. Every step passed except `hier-clock-report`: the clk_core skew across
+the hierarchy read 100.9 ps of 100. Commit dd3c1f6 therefore makes the route fix take one
+delay buffer from a lane that is too late even with all its delay buffers in SLVT. It was
+run by hand on make-signoff-6's top with the rest of the top's back end and every top step
+after it (top-route-27), and before that on make-signoff-5's top (top-route-25). f88f896
+then puts the search for the top's earliest clk_core register, which the lane_clock step
+and the route fix share, in one procedure; on a copy of top-route-27's top it gave the
+same lane figures and database. No clean `make signoff` of the current flow has run yet.
+The commits after f88f896 change only run records, the README and signoff/pending.
 
-- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-5 gives SIGNOFF PASS
-  (28 checks, the lock included), and its record row is unchanged. `signoff run
-  --release` gave SIGNOFF PASS (29 checks) in make-signoff-3 on a lane whose record it
-  matches; it was not run again.
-- `ct_top` is not signed off. On top-route-24 its whole run gives SIGNOFF OPEN: 28 checks
-  pass, and ir stays open on its `tool:` row (2.37% VDD and 2.20% VSS from the solver's
-  one-node lane model; the own check `make lane-pin-drop` reads 0.655% of the top's 1% on
-  the same database). Setup +136.4 ps at SS and hold +2.3 ps at FF are met in both
-  modes, no pin is over the slew limit (worst 314.6 ps of 320 at SS), and drc, lvs,
-  routing, equiv, rtl, crossings, clocks, electrical, goals and levels pass.
-- The own scripts pass on top-route-24 except one: the clk_core skew across the
-  hierarchy reads 105.5 ps against 100 (`make hier-clock-report`), because u_lane1's
-  clock pin arrives 13 to 17 ps after the other lanes' (signoff/pending). Flat timing,
-  final checks, timing per mode and corner, both crossing-skew reports, the scan flush, the
-  four-state reset simulation, the divider phase on the final netlists and the hand-off
-  with its check pass.
+- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-6 gives SIGNOFF PASS
+  (28 checks, the lock included); its database is byte for byte make-signoff-5's and its
+  record row is unchanged. `signoff run --release` gave SIGNOFF PASS (29 checks) in
+  make-signoff-3 on a lane whose record it matches; it was not run again.
+- `ct_top` is not signed off. In make-signoff-6 (top-route-26) and on top-route-27 its
+  whole run gives SIGNOFF OPEN: every check passes (28 and 29, with record on
+  top-route-27) but ir, which stays open on its `tool:` row (2.37% VDD and 2.20% VSS from
+  the solver's one-node lane model; the own check `make lane-pin-drop` reads 0.655% of the
+  top's 1%). Setup +140.9 ps at SS and hold +2.6 ps at FF are met in both modes, no pin is
+  over the slew limit (worst 291.3 ps of 320 at SS), and drc, lvs, routing, equiv, rtl,
+  crossings, clocks, electrical, goals and levels pass.
+- The own scripts pass on top-route-27, `make hier-clock-report` included (clk_core skew
+  90.3 ps of 100): flat timing, final checks, timing per mode and corner, both
+  crossing-skew reports, the scan flush, the four-state reset simulation, the divider phase
+  on the final netlists, the top's drop at the lane pins and the hand-off with its check.
+  In make-signoff-6 all passed but `hier-clock-report` (100.9 ps), which stays in
+  signoff/pending until a clean run of dd3c1f6 meets it.
 
 The design is therefore not signed off at the top: the static drop stands on a `tool:` row
-of sign-off's model of a hardened block, with the own check in its place, and the top's
-clock skew across the hierarchy misses its bound by 5.5 ps.
+of sign-off's model of a hardened block, with the own check in its place.
 
 Release 1.0 is commit 65a607e, from make-signoff-2 (one `make signoff` from a clean
 checkout of 92e027f; runs/release_1.rst): `ct_lane` SIGNOFF PASS, `ct_top` SIGNOFF OPEN
@@ -69,30 +73,30 @@ bars at both levels, and coverage and mutants run in CI.
 | coverage (`make coverage`, in CI) | 100% of lines and branches at both levels |
 | mutants (`make mutants`, in CI) | bars met at both levels; ct_lane 30 of 30 caught, ct_top 30 of 30 and 19 of 20 control; the one survivor is proved invisible under the read-link protocol (`make rx-empty-proof`, in CI) |
 | lane through placement with its checks (`make ci-flow`) | pass, placed at 52.2% |
-| `make signoff` from a clean checkout | make-signoff-5 (053db78): every step ran, 237 minutes in all; the top's sign-off run FAILS (3 slew pins, 1 short) and `hier-clock-report` fails, every other step passes (runs/make_signoff_5.rst) |
-| route fix on make-signoff-5's top (6851cf6, by hand) | top-route-24: the top's sign-off run is OPEN on ir alone; every top step after it passes except `hier-clock-report` |
-| whole `signoff run` of the lane | make-signoff-5: SIGNOFF PASS (28 checks, the lock included); SIGNOFF PASS with `--release` (29 checks) in make-signoff-3 |
-| whole `signoff run` of the top | top-route-24: SIGNOFF OPEN, 28 checks pass; ir open on its `tool:` row (make-signoff-5's top-route-23: SIGNOFF FAIL on electrical, routing and lvs) |
-| flat timing across the hierarchy (`make flat-timing`) | top-route-24: met in both modes, judged on the unrounded slack; setup +129.1 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane); the same step fails, as it must, with 50 ps of hold uncertainty (-42.0 ps) |
-| clock figures across the hierarchy (`make hier-clock-report`) | top-route-24: FAIL, clk_core skew 105.5 ps of 100; crossing skews 59.6 of 80 and 73.1 of 100 ps |
-| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | make-signoff-5 (lane) and top-route-24 (top): pass in mode func at SS and FF |
-| lane clock report (`make lane-clock-report`) | make-signoff-5: pass, loop latency within 1.0 ps of the SDC |
-| floorplan, utilization, SLVT and scan targets (`make final-checks`) | top-route-24: pass at both levels; lane routed at 56.2% |
-| timing per mode and corner (`make final-timing`) | top-route-24: ran at both levels, one mode and corner a session |
-| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on top-route-24, as on make-signoff-3's and make-signoff-4's databases |
-| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | top-route-24: pass on the final netlists of both levels |
+| `make signoff` from a clean checkout | make-signoff-6 (8dbfa78): every step ran, 305 minutes in all; the top's sign-off run is OPEN on ir alone, and every step passes except `hier-clock-report` (clk_core skew 100.9 ps of 100) (runs/make_signoff_6.rst) |
+| route fix with the lanes' clock step (dd3c1f6, by hand) | top-route-27 on make-signoff-6's top: the top's sign-off run is OPEN on ir alone; every top step of `make signoff` after it passes, `hier-clock-report` included (clk_core skew 90.3 ps of 100) (top-route-25 on make-signoff-5's top: the same, skew 91.5 ps) |
+| whole `signoff run` of the lane | make-signoff-6: SIGNOFF PASS (28 checks, the lock included); SIGNOFF PASS with `--release` (29 checks) in make-signoff-3 |
+| whole `signoff run` of the top | make-signoff-6 (top-route-26) and top-route-27: SIGNOFF OPEN, 28 and 29 checks pass; ir open on its `tool:` row |
+| flat timing across the hierarchy (`make flat-timing`) | top-route-27: met in both modes, judged on the unrounded slack; setup +128.7 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane); the same step fails, as it must, with 50 ps of hold uncertainty (-42.0 ps) |
+| clock figures across the hierarchy (`make hier-clock-report`) | top-route-27: pass, clk_core skew 90.3 ps of 100; crossing skews 59.7 of 80 and 51.7 of 100 ps (100.9 ps in make-signoff-6 before the route fix of dd3c1f6) |
+| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | make-signoff-6 (lane) and top-route-27 (top): pass in mode func at SS and FF |
+| lane clock report (`make lane-clock-report`) | make-signoff-6: pass, loop latency within 1.0 ps of the SDC |
+| floorplan, utilization, SLVT and scan targets (`make final-checks`) | top-route-27: pass at both levels; lane routed at 56.2% |
+| timing per mode and corner (`make final-timing`) | top-route-27: ran at both levels, one mode and corner a session |
+| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on top-route-27 and top-route-25, as on make-signoff-3's to make-signoff-5's databases |
+| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | top-route-27: pass on the final netlists of both levels (make-signoff-6: the same) |
 | four-state runs of the round-robin arbiters (`make round-robin`, in CI) | pass on the RTL; fail, as they must, with the old signed index |
-| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on top-route-24's final netlists |
-| hand-off views (`make handoff`, `make handoff-check`) | built on top-route-24 for both levels with their MANIFEST, and `make handoff-check` passes on them |
+| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on top-route-27's final netlists (make-signoff-6: the same) |
+| hand-off views (`make handoff`, `make handoff-check`) | built on top-route-27 for both levels with their MANIFEST, and `make handoff-check` passes on them (make-signoff-6: the same on top-route-26) |
 
 ## Since release 1.0
 
-Five commits after the release change the top's flow, each from causes found on the runs
+Six commits after the release change the top's flow, each from causes found on the runs
 before them. The figures of the first three below were first measured on runs built by
 hand from top-route-9's repaired tree on lane-route-9's views, stage by stage;
-make-signoff-3 then ran the flow with those three from a clean checkout, and
-make-signoff-4 and make-signoff-5 with four. The fifth was run by hand on make-signoff-5's
-top (the last column of the table).
+make-signoff-3 then ran the flow with those three from a clean checkout,
+make-signoff-4 and make-signoff-5 with four, and make-signoff-6 with five. The sixth was
+run by hand on make-signoff-5's and make-signoff-6's tops (the last column of the table).
 
 Commit 9c15dea (runs/top_links_1.rst), measured on top-route-12:
 
@@ -128,18 +132,18 @@ Commit 44a5128 (runs/make_signoff_3.rst), from make-signoff-3's one slew miss:
   1.5 times their half-perimeter did, and make-signoff-3's last route sent one such link
   137 um up the east side channel on M3 (342.4 ps of slew at SS).
 
-| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 | make-signoff-3 (top-route-20) | make-signoff-4 (top-route-22) | make-signoff-5 (top-route-23) | its route fix (top-route-24) |
-|---|---|---|---|---|---|---|---|
-| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns | 1 pin, 0.342 ns | none, worst 0.286 ns | 3 pins, worst 0.446 ns | none, worst 0.315 ns |
-| capacitance | 1 pin over | none over | none over | none over | none over | none over | none over |
-| shorts and routing rules | none | none | none | none | none | 1 short, 4 markers | none |
-| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps | 39.5 ps | 37.5 ps | 42.8 ps | 42.8 ps |
-| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps | +2.9 ps | +3.4 ps | +1.9 ps | +2.3 ps |
-| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps | +168.4 ps | +168.5 ps | +136.4 ps | +136.4 ps |
-| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps | 88.0 ps | 88.3 ps | 105.5 ps | 105.5 ps |
-| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps | 84.0 ps | 82.9 ps | 73.1 ps | 73.1 ps |
-| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) | 0.0 and 0.0 ps | 0.0 and 0.0 ps | 0.0 and 0.0 ps | 0.0 and 0.0 ps |
-| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass | FAIL (electrical, record; ir open), 27 checks pass | OPEN (ir), 28 checks pass | FAIL (electrical, routing, lvs; ir open), 25 checks pass | OPEN (ir), 28 checks pass |
+| figure | release 1.0 (top-route-13) | top-route-12 | top-route-18 | make-signoff-3 (top-route-20) | make-signoff-4 (top-route-22) | make-signoff-5 (top-route-23) | its route fix (top-route-24) | make-signoff-6 (top-route-26) | its route fix of dd3c1f6 (top-route-27) |
+|---|---|---|---|---|---|---|---|---|---|
+| slew over 320 ps at SS | 59 pins, worst 0.90 ns | 16 pins, worst 0.42 ns | none, worst 0.288 ns | 1 pin, 0.342 ns | none, worst 0.286 ns | 3 pins, worst 0.446 ns | none, worst 0.315 ns | none, worst 0.291 ns | none, worst 0.291 ns |
+| capacitance | 1 pin over | none over | none over | none over | none over | none over | none over | none over | none over |
+| shorts and routing rules | none | none | none | none | none | 1 short, 4 markers | none | none | none |
+| clock slew at TT (60 ps) | 77.2 ps on 11 pins | 48.3 ps | 39.8 ps | 39.5 ps | 37.5 ps | 42.8 ps | 42.8 ps | 44.1 ps | 44.1 ps |
+| hold at FF | +5.5 ps | -0.35 ps on one scan path | +2.1 ps | +2.9 ps | +3.4 ps | +1.9 ps | +2.3 ps | +2.6 ps | +2.6 ps |
+| setup at SS | +168.1 ps | +168.5 ps | +169.9 ps | +168.4 ps | +168.5 ps | +136.4 ps | +136.4 ps | +140.9 ps | +140.9 ps |
+| clk_core skew across the hierarchy (100 ps) | 105.0 ps | 101.0 ps | 91.6 ps | 88.0 ps | 88.3 ps | 105.5 ps | 105.5 ps | 100.9 ps | 90.3 ps |
+| crossing skew, lane and top divider (100 ps) | 91.2 ps | 88.8 ps | 80.9 ps | 84.0 ps | 82.9 ps | 73.1 ps | 73.1 ps | 66.0 ps | 51.7 ps |
+| flat hold at FF, func and shift | 0.0 and -0.8 ps | -1.2 and -5.8 ps | 0.0 and 0.0 ps (inside a lane, as in the release) | 0.0 and 0.0 ps | 0.0 and 0.0 ps | 0.0 and 0.0 ps | 0.0 and 0.0 ps | 0.0 and 0.0 ps | 0.0 and 0.0 ps |
+| sign-off of the top | OPEN (ir, clocks, electrical, record) | OPEN (ir, slack, electrical, record) | OPEN (ir, record), 28 checks pass | FAIL (electrical, record; ir open), 27 checks pass | OPEN (ir), 28 checks pass | FAIL (electrical, routing, lvs; ir open), 25 checks pass | OPEN (ir), 28 checks pass | OPEN (ir), 28 checks pass | OPEN (ir), 29 checks pass |
 
 Commit 6851cf6 (runs/make_signoff_5.rst), from make-signoff-5's top:
 
@@ -150,6 +154,17 @@ Commit 6851cf6 (runs/make_signoff_5.rst), from make-signoff-5's top:
   guide through the gap above its lane and the channel. The flow stops if a violation or
   a slew miss is left.
 
+Commit dd3c1f6 (runs/make_signoff_6.rst), from the clk_core skew of make-signoff-5 and
+make-signoff-6:
+
+- The route fix also measures each lane with its delay buffers all made SLVT. A lane
+  whose latest register still lies more than 85 ps after the top's earliest clk_core
+  register loses the delay buffer that drives its pin; its other delay buffers go back to
+  RVT, the net to the pin is routed again, and the threshold voltage step after the route
+  fix makes them faster only as far as the lane needs. It took one buffer from u_lane1 on
+  make-signoff-6's top (95.0 ps of 85 estimated, 100.9 ps flat) and one each from u_lane1
+  and u_lane3 on make-signoff-5's (99.5 and 86.8 ps estimated, 105.5 ps flat).
+
 <img src="runs/ct_top_route_18.png" width="420" alt="ct_top of top-route-18, on the flow of 1183884: the links to lanes 1 to 3 in straight M7 columns over the lanes">
 
 Excerpts: runs/top_route_18_signoff.txt (sign-off) and runs/top_route_18_flat.txt (flat
@@ -157,8 +172,8 @@ timing and the clock figures across the hierarchy).
 
 ## Targets
 
-Figures are from make-signoff-5 (commit 053db78; lane-route-13) and, for the top, from its
-route fix top-route-24 (commit 6851cf6, by hand on make-signoff-5's build) unless a run is
+Figures are from make-signoff-6 (commit 8dbfa78; lane-route-14) and, for the top, from
+top-route-27, make-signoff-6's top after the route fix of dd3c1f6 by hand, unless a run is
 named; runs/index.rst has the runs and their commits. The routed figures are from
 sign-off's own extraction unless a script is named.
 
@@ -166,77 +181,84 @@ sign-off's own extraction unless a script is named.
 |---|---|---|---|
 | setup, both modes, SS, lane | 0 ps | func +58.2 ps, shift +1,615 ps | sign-off |
 | hold, both modes, FF, lane | 0 ps | +0.05 ps in both modes | sign-off |
-| setup, top | 0 ps | func +136.4 ps at SS (was -310.4 ps in top-route-7); shift +4,902 ps | sign-off |
-| hold, top | 0 ps | +2.3 ps at FF in both modes, +15.7 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
-| slew and capacitance, top | 320 ps, Liberty's | no pin over; worst slew 314.6 ps at SS (3 pins up to 445.5 ps in make-signoff-5 before the route fix, 59 pins and 1 over capacitance in release 1.0) | sign-off |
-| clock pin slew at TT, top | 60 ps | 42.8 ps (77.2 ps on 11 pins in release 1.0) | sign-off |
-| setup and hold, flat across the hierarchy | 0 ps, on the unrounded slack | setup met in both modes (+129.1 ps worst in func, +4,589 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
+| setup, top | 0 ps | func +140.9 ps at SS (was -310.4 ps in top-route-7); shift +4,904 ps | sign-off |
+| hold, top | 0 ps | +2.6 ps at FF in both modes, +17.9 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
+| slew and capacitance, top | 320 ps, Liberty's | no pin over; worst slew 291.3 ps at SS (3 pins up to 445.5 ps in make-signoff-5 before the route fix, 59 pins and 1 over capacitance in release 1.0) | sign-off |
+| clock pin slew at TT, top | 60 ps | 44.1 ps (77.2 ps on 11 pins in release 1.0) | sign-off |
+| setup and hold, flat across the hierarchy | 0 ps, on the unrounded slack | setup met in both modes (+128.7 ps worst in func, +4,596 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
 | lane utilization, routed | 56% within 2 | 56.2% (52.2% placed, held to 52% within 2) | `make final-checks` |
 | lane die area | at most 9,800 um2 | 9,662 um2 (252.0 x 38.34 um) | sign-off goals |
 | top die area | at most 68,000 um2 | 66,034 um2 (277.92 x 237.6 um) | sign-off goals |
 | top aspect, width over height | 1.15 to 1.25 | 1.170 | sign-off goals |
 | channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,855 buffers | `make final-checks` |
 | insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 307.9 ps, clk_half 270.2 ps, clk_qtr 235.1 ps | `make lane-clock-report` |
-| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 577.7 ps, top clk_half 548.5 ps, lanes' clk_half up to 537.6 ps | `make hier-clock-report` |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 561.8 ps, top clk_half 549.6 ps, lanes' clk_half up to 521.6 ps | `make hier-clock-report` |
 | skew inside a lane, SS | 80 ps | clk_core 59.6 ps, clk_half 29.4 ps, clk_qtr 5.9 ps | `make lane-clock-report` |
-| skew across the hierarchy, SS | 100 ps | clk_core 105.5 ps, missed (88.3 ps in make-signoff-4, 105.0 ps in release 1.0), cfg_clk 52.6 ps | `make hier-clock-report` |
-| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.6 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
-| crossing skew, lane divider to top divider | 100 ps | 73.1 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 90.3 ps (100.9 ps, missed, in make-signoff-6 before the route fix of dd3c1f6; 105.0 ps in release 1.0), cfg_clk 50.5 ps | `make hier-clock-report` |
+| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.7 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
+| crossing skew, lane divider to top divider | 100 ps | 51.7 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
 | divided-clock loop latency in the lane's SDC | the extracted loop, within 2 ps | 0.1 ps (clk_half) and 1.0 ps (clk_qtr) at SS | `make lane-clock-report` |
-| SLVT share | at most 35% | lane 23.4%, top 10.0% | `make final-checks` |
+| SLVT share | at most 35% | lane 23.4%, top 9.9% | `make final-checks` |
 | static IR drop | 1% lane, 1% top, 2% per rail | lane 0.39% (sign-off); top 0.655% at the lane pins (`make lane-pin-drop`), against sign-off's 2.37% from its one-node lane model (a `tool:` row) | sign-off, `make lane-pin-drop` |
 | layers | lane M1 to M6, top M1 to M7 | within them (sign-off routing passes at both levels) | sign-off |
 | frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
 | dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
 | lane size | about 26,000 cells | 25,548 at synthesis, 27,933 placed in the routed lane | sign-off |
-| top's own size | about 15,000 cells | 25,294 at synthesis, 32,210 placed in the routed top (114,864 logic cells at all levels as sign-off counts them) | sign-off |
+| top's own size | about 15,000 cells | 25,294 at synthesis, 32,181 placed in the routed top (114,864 logic cells at all levels as sign-off counts them) | sign-off |
 | timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | present at each corner; only rd_link_last has none | final views |
 
 The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
 is an estimate. Sign-off's clocks check holds clock pins to 60 ps at TT; the lane clock
 report prints the worst clock slew without a verdict.
 
-![ct_lane of make-signoff-5 (lane-route-13; its picture is byte for byte release 1.0's)](runs/ct_lane_final.png)
+![ct_lane of make-signoff-6 (lane-route-14; its database is byte for byte make-signoff-5's, and its picture release 1.0's)](runs/ct_lane_final.png)
 
 ## Open items
 
 Each miss of a sign-off check or an own script on the current flow stands in
-signoff/pending with its figure (top-route-24 for the top). runs/make_signoff_5.rst has
-the figures of the last clean run and of its route fix, runs/make_signoff_4.rst,
-runs/make_signoff_3.rst, runs/top_eco_3.rst, runs/closure_2.rst, runs/closure_1.rst and
-runs/full_pass_2.rst the earlier passes.
+signoff/pending with its figure. runs/make_signoff_6.rst has the figures of the last clean
+run and of the route fix of dd3c1f6 on it and on make-signoff-5's top,
+runs/make_signoff_5.rst, runs/make_signoff_4.rst, runs/make_signoff_3.rst,
+runs/top_eco_3.rst, runs/closure_2.rst, runs/closure_1.rst and runs/full_pass_2.rst the
+earlier passes.
 
-- A clean `make signoff` with the route fix (6851cf6) in the flow has not run. The route
-  fix was run by hand on make-signoff-5's build, followed by the threshold voltage
-  sessions, the finish stage, the top's whole sign-off run and every top step of `make
-  signoff`, all of 6851cf6 (runs/make_signoff_5.rst).
-- clk_core skew across the hierarchy: 105.5 ps of 100 on top-route-23 and top-route-24
-  (`make hier-clock-report`). u_lane1's clock pin arrives 13 to 17 ps after the other
-  lanes' through three balance delay buffers that are already SLVT, and the post-route
-  repair's lane_clock step reports u_lane1 at 99.5 ps of its 85 ps estimate without
-  stopping the flow. One balance buffer fewer on u_lane1's branch was not made; it needs a
-  route and moves the hold of u_lane1's links to the top.
+- A clean `make signoff` of dd3c1f6 or f88f896 has not run. make-signoff-6 ran 8dbfa78, and the
+  route fix of dd3c1f6 was run by hand on its top and on make-signoff-5's, each followed by
+  the threshold voltage sessions, the finish stage, the top's whole sign-off run and every
+  top step of `make signoff` (runs/make_signoff_6.rst).
+- clk_core skew across the hierarchy: 100.9 ps of 100 in make-signoff-6 and 105.5 ps in
+  make-signoff-5 (`make hier-clock-report`), with u_lane1's clock pin late on three delay
+  buffers already SLVT. With the route fix of dd3c1f6, by hand, it reads 90.3 ps on
+  top-route-27 and 91.5 ps on top-route-25; it stays in signoff/pending until a clean run
+  of the flow meets it.
+- The top's back end does not repeat exactly at eight threads: make-signoff-6's clock
+  balance database differs from make-signoff-5's in two bytes although the database before
+  it is the same, and the two tops differ from the global route on. The cause was not
+  looked for.
 - Top slew after the last route: the route fix now routes again every net over the limit
   at SS and stops the flow if one is left. The threshold voltage swaps for hold that follow
-  it slow cells down and are not checked for slew before sign-off; top-route-24's worst is
-  314.6 ps of 320 at SS.
+  it slow cells down and are not checked for slew before sign-off; top-route-27's worst is
+  291.3 ps of 320 at SS.
 - Hold after the last route is met by threshold voltage swaps, which run out on some
   paths: on top-route-18 the input `bf_data[65]` into u_lane2 was left at +1.8 ps with no
   slower cell on its path (its launch is a port), and on top-route-16, before the
-  launching register was a candidate, thirteen endpoints. make-signoff-3, make-signoff-4
-  and top-route-24 needed one, one and four swaps and met +2.9, +3.4 and +2.3 ps, but a
+  launching register was a candidate, thirteen endpoints. make-signoff-3, make-signoff-4,
+  top-route-24 and top-route-27 needed one, one, four and one swaps and met +2.9, +3.4,
+  +2.3 and +2.6 ps, but a
   route that moves such an input further would need a cell added and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
   each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
   same on top-route-12, top-route-14 to 19, make-signoff-3's top-route-20,
-  make-signoff-4's top-route-22 and top-route-23 and 24. The own check
+  make-signoff-4's top-route-22, top-route-23 to 25, and make-signoff-6's top-route-26
+  and 27. The own check
   (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
   0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
   is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
   While it stands, the top's verdict can be SIGNOFF OPEN at best, not PASS.
-- The records in runs/signoff.csv were written with `--record`: the lane's by
-  make-signoff-5 (unchanged), the top's by its run on top-route-24. The next whole run of
-  either level compares against them.
+- The records in runs/signoff.csv were written with `--record` by make-signoff-6: the
+  lane's (unchanged) and the top's (top-route-26). The next whole run of either level
+  compares against them; top-route-27's run, without `--record`, passed its record check
+  against them.
 - The strip's data paths are not held in their bit columns by regions or guides. The
   measured demand called for 3.24 um more strip and the outline gives 15.1 um; the
   detours that cost 310 ps in top-route-7 are gone.
@@ -285,7 +307,7 @@ minutes.
 | `make lane-place`, `make lane-views`, `make top-place` | the flow of each level through placement |
 | `make placed-timing` | placed timing of both levels at SS and FF in both modes |
 | `make lane-final`, `make lane-eco`, `make lane-signoff`, `make lane-clock-report` | the lane from placement to GDS with its post-route repair, the repair alone, its whole sign-off run, and its clock report (insertion, skew, crossing skew) |
-| `make top-route-fix` | after the post-route repair's last route, the nets over the slew limit and the nets left in a router violation routed again alone (part of `top-eco`) |
+| `make top-route-fix` | after the post-route repair's last route, the nets over the slew limit and the nets left in a router violation routed again alone, and a lane too late for its SLVT delay buffers given one fewer (part of `top-eco`) |
 | `make top-cts`, `top-repair`, `top-grt`, `top-route`, `top-eco`, `top-finish`, `make top-final` | the top's back end from its placement, stage by stage or whole, on the views that LANE_VIEWS names; `top-grt` balances the tree again on a global route of its own, repairs after global routing and gives the detoured links straight guides (`make top-link-guides` alone), and `top-route` ends with the post-route repair (`top-eco`; `top-eco-vt` runs its last sessions alone, on the last route) (TOP_CLOCK_BALANCE = 0, TOP_GRT_REPAIR = 0, TOP_LINK_GUIDES = 0 and TOP_ECO = 0 leave them out, TOP_CTS_HOLD = 0 leaves hold out of the tree stage's repair) |
 | `make lane-final-views`, `make handoff`, `make handoff-check` | the lane's views from its final database, one corner a session; the hand-off views of both levels with their MANIFEST; the hand-off against the signed-off databases and the lane views the top was built on |
 | `make lane-crossing-report`, `make top-crossing-report` | crossing skew per level and class, mode func judged and shift for information, at SS and FF |
