@@ -292,8 +292,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 then holds the placed lane to its floorplan and scan targets; and `signoff run --early` on
 the placed lane; then it writes the lane's timing views, synthesizes the top on them and
 runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean clone of
-commit 6851cf6, with an empty HOME and JOBS=4 beside the top's route fix runs, it took 21
-minutes.
+commit dd3c1f6, with an empty HOME and JOBS=4 beside the by-hand runs of top-route-27, it
+took 23 minutes.
 
 | target | what it does |
 |---|---|
