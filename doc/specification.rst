@@ -313,8 +313,8 @@ cfg_rst_n during a transfer therefore cannot change the values that the core may
 The core loads its copies on the cycle it first sees the synchronized request high (the
 settings only while its unit is idle, otherwise it waits), and raises its acknowledge.
 While rst_n holds the core in reset its acknowledge stays high. A transfer already running
-when rst_n is asserted completes without a load, while a write made during the reset waits
-and is loaded after it.
+when rst_n is asserted completes without a load, while a later write made during the reset
+waits and is loaded after it (the interface, Loading the core copies, gives the bound).
 
 A rising core enable makes the lane accept blocks from the next block boundary and restarts
 its frame sequence at 0 from the next frame that starts, so that no frame carries two
