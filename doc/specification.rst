@@ -640,23 +640,26 @@ router can reach the ``axi_*`` pins above them. The top routes to lanes 1 to 3 o
 lanes on M7, which the lanes do not use. Over lane 0 that is 1,584 link wires in 218 um,
 about half of the 3,400 M7 tracks there before the power straps. The global router must
 assign those wires to M7 itself: FastRoute left them on M3 and M5, which the lanes block,
-so the top is routed globally with CUGR. CUGR still sends about 180 of the 1,464 links of
-lanes 1 to 3 round the lane stack through the side channels, at up to five times their
-half-perimeter, and they are the links that miss the slew limit (top-route-10). The M7
-straps over the lanes are not the cause: with every one of them taken out, CUGR detoured
-177 links. The global route stage therefore ends by giving each detoured link a straight
+so the top is routed globally with CUGR. CUGR still sends some of the 1,464 links of lanes
+1 to 3 round the lane stack through the side channels, at up to five times their
+half-perimeter, where they miss the slew limit, whether or not the M7 straps are over the
+lanes. The global route stage therefore ends by giving each detoured link a straight
 guide in its column (flow/ct_top/link_guides.tcl), and the post-route repair does the same
 after its route.
 
 The post-route repair (flow/eco.tcl) repairs slew and setup at SS, then hold at FF in each
 mode, and its last hold session routes the whole level again. That route packs the links
-side by side on M7: read links driven by inverters of size 1 rose from 188 to 255 ps of
-slew to 325 to 424 ps (top-route-12), out of reach of a repair made before it. The first
-session therefore repairs slew at a margin of 35% and then sizes every inverter or buffer
-of size 1 or 2 whose net reaches 160 ps, half the limit, to size 3. The hold sessions keep
-12 ps of margin. After the last route, two more sessions, one a mode at FF, meet the hold
-that the route took back by threshold voltage alone, on the same footprints and wires: a
-gate of the data path first, then the launching register.
+side by side on M7, which raises their slew out of reach of a repair made before it. The
+first session therefore repairs slew at a margin of 35% and then sizes every inverter or
+buffer of size 1 or 2 whose net reaches 160 ps, half the limit, to size 3. The hold
+sessions keep 12 ps of margin. After the last route, the route fix
+(flow/ct_top/route_fix.tcl) routes again, alone and round the wires in place, each net
+over the slew limit at SS and each net in a violation of the detailed router: a two-pin
+net between cells on a straight M7 guide, and a link to a repeater in a side channel on a
+guide through the gap above its lane and the channel. The flow stops if a violation or a
+slew miss is left. Two more sessions, one a mode at FF, then meet the hold that the route
+took back by threshold voltage alone, on the same footprints and wires: a gate of the data
+path first, then the launching register.
 
 The lane grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over the macros, whose
 supply pins are on M4. Its supply pins are its M6 straps. The top grid adds M7 straps over
@@ -675,9 +678,9 @@ each divider with the tree behind it.
 
 The lane's insertion is fixed once the lane is routed, and the top is built round it. Its
 pin-to-register latency is taken from the lane's timing view, which the top's tree
-builder also reads, and its spread from the lane's clock report. The figures below are
-those of lane-eco-2, the last routed lane. The rebuilt lane is held to them by its own
-clock report.
+builder also reads, and its spread from the lane's clock report. The budget below was set
+on the figures in the table, from an earlier routed lane (lane-eco-2); a lane routed
+since is read from its own clock report.
 
 =============================================  ===================  ===================
 lane, clk_core pin to its registers            SS, mean (range)     FF, mean (range)
@@ -718,51 +721,49 @@ top's clk_core registers 20 ps late, the top's clk_core against that lane's clk_
 registers reaches 85 ps, over the 80 ps limit. The crossing is therefore measured on the
 extracted layout, pair by pair, and not taken from the budget.
 
-The tree is built in three steps. The tree builder balances the top's clk_core registers
-against the lanes, which it takes as macro sinks with the latency of their view. The
-step after it (flow/ct_top/post_cts.tcl) first matches the four lane pins one by one, then
-delays the top's clk_core registers, the lanes, or the top's divider gates until all three
-groups meet the latest of them, on placement's estimate of the wires. The same step runs
-again once the tree stage's repairs are done, on a global route of its own
-(flow/ct_top/clock_balance.tcl), because placement's estimate was off by up to 94 ps: in
-top-route-9 the lanes' pins came out at 420 to 443 ps against 488 ps estimated. There the
-divider gates' chain is shortened or lengthened, the lanes and the top's clk_core registers
-are delayed, and the global route stage that follows routes the edits. The chain's buffer
-(26 ps at SS) sets the step, so each group lands within 13 ps of the target. That left
-u_lane1 20 ps after u_lane0 in top-route-10, and clk_core's skew across the hierarchy at
-104.7 ps, so the lanes' rest is trimmed by the threshold voltage of their delay buffers:
-each buffer in SLVT takes about 9 ps off and each in RVT adds about 12 ps, both measured
-on the same route before the first edit. Routed, the lanes' pins still came out about 35
-ps later than that global route gave, and the top's clk_core registers 10 ps earlier, so
-that every lane register lay after the top's and clk_core's skew across the hierarchy was
-101.0 ps (top-route-12). The first session of the post-route repair therefore measures, on
-the routed database at SS, each lane's pin arrival plus the lane's own latest clk_core
-register (307.9 ps, from the lane's clock report of the routed lane) against the top's
-earliest clk_core register, and while that lies more than 85 ps after it, makes the lane's
-delay buffers faster by one threshold voltage step at a time on the same footprints and
-wires. It does so again after the post-route repair's last route. That route can leave a
-lane over 85 ps with every delay buffer already SLVT: in make-signoff-5 u_lane1 ended at
-99.5 ps and u_lane3 at 86.8 ps, and clk_core's skew across the hierarchy at 105.5 ps. The
-route fix after that route (flow/ct_top/route_fix.tcl) therefore measures each lane with
-its delay buffers all made SLVT, and a lane still over 85 ps loses the delay buffer that
-drives its pin. Its other delay buffers go back to RVT, the net to the pin is routed
-again, and the threshold voltage step after the route fix makes them faster only as far
-as the lane needs. On make-signoff-5's database that left the four lanes at 82.7 to 84.8
-ps and the skew across the hierarchy at 91.5 ps (top-route-25). Clock nets are routed on
-M4 to M7 without the tree's non-default rule. Hold repair then takes only what the
-arrivals leave.
+The tree is built in three steps, each on a closer estimate of the wires than the one
+before.
+
+1. The tree builder balances the top's clk_core registers against the lanes, which it
+   takes as macro sinks with the latency of their view. The step after it
+   (flow/ct_top/post_cts.tcl) first matches the four lane pins one by one, then delays
+   the top's clk_core registers, the lanes or the top's divider gates until all three
+   groups meet the latest of them, on placement's estimate of the wires.
+2. Once the tree stage's repairs are done, the same balance runs again on a global route
+   of its own (flow/ct_top/clock_balance.tcl), because placement's estimate of the lanes'
+   pins is off by tens of picoseconds. It shortens or lengthens the divider gates' chain and
+   delays the lanes and the top's clk_core registers, and the global route stage that
+   follows routes the edits. The chain's buffer (26 ps at SS) sets the step, so each group
+   lands within 13 ps of the target, and the lanes' rest is trimmed by the threshold
+   voltage of their delay buffers: each buffer in SLVT takes about 9 ps off and each in
+   RVT adds about 12 ps.
+3. Routed, the lanes' pins come out later than on that global route. The post-route
+   repair's first session therefore measures, on the routed database at SS, each lane's
+   pin arrival plus the lane's own latest clk_core register (from the clock report of the
+   routed lane) against the top's earliest clk_core register. While that lies more than
+   85 ps after it, it makes the lane's delay buffers faster by one threshold voltage step
+   at a time, on the same footprints and wires. The estimate is held 15 ps inside the
+   100 ps limit because flat timing, which drives the clock port with no cell, reads the
+   top's registers about 9 ps earlier. The step runs again after the post-route repair's
+   last route. The route fix after that route (flow/ct_top/route_fix.tcl) measures each
+   lane with its delay buffers all made SLVT, and a lane still over 85 ps loses the delay
+   buffer that drives its pin. Its other delay buffers go back to RVT, the net to the pin
+   is routed again, and the threshold voltage step after the route fix makes them faster
+   only as far as the lane needs.
+
+Clock nets are routed on M4 to M7 without the tree's non-default rule. Hold repair then
+takes only what the arrivals leave.
 
 The divided trees start at the outputs of the divider's clock gates. The gates' clock pins
 are tapped early from the tree, because core-to-half and core-to-quarter paths lose setup
 if the gate's delay comes on top of the clk_core arrival and fail hold at the fast corner
 if it is overcorrected. The SRAM clock pins hang on the register tree. The tree builder
-gave each read-buffer macro's two clock pins (25 fF each) to a leaf with eight flops, and
-the flops furthest from the leaf buffer took 77.2 ps of clock slew at TT against 60 ps
-(top-route-10). The post-route repair therefore gives each read-buffer macro a leaf buffer
-of its own beside that leaf buffer, on the same parent net. The estimates of the
-first plan gave a target of 500 ps, and top-route-7 measured the lanes' pins at 160 to
-186 ps and the top's clk_half registers at 498 to 580 ps, 123 ps after the lanes' clk_half
-registers. The budget above replaces that target.
+puts each read-buffer macro's two clock pins (25 fF each) on a leaf with flops, whose
+clock slew at TT the macro's load would take over the limit, so the post-route repair
+gives each read-buffer macro a leaf buffer of its own beside that leaf buffer, on the
+same parent net.
+
+The run records (clock tree) give the figures that set each of these steps.
 
 ============================================================  ========
 clock target                                                  limit
