@@ -152,8 +152,8 @@ top-route-17    6c0e5c1, top-route-15's last route through the last     top_eco_
                 sessions of 730e073 (lane_clock at 85 ps, hold_vt)
 top-route-18    6c0e5c1, the same with hold_vt of 1183884 (the          top_eco_3.rst
                 launching register as a candidate)
-top-route-19    6c0e5c1, top-route-12's filled route through the whole  README (since
-                post-route repair of 6e9ac38 in one run, at eight       release 1.0)
+top-route-19    6c0e5c1, top-route-12's filled route through the whole  this file,
+                post-route repair of 6e9ac38 in one run, at eight       below
                 threads
 lane-route-11   6c0e5c1, make signoff on a clean clone of 6e9ac38       make_signoff_3.rst
                 (make-signoff-3)
