@@ -49,6 +49,13 @@ Step 3: the lanes' delay buffers after the route
   the four lanes at 82.7 to 84.8 ps and the skew at 91.5 ps (top-route-25); on
   make-signoff-6's top it took one from u_lane1 and left the skew at 90.3 ps
   (top-route-27) (make_signoff_6.rst).
+- make-signoff-7, the first clean run with that route fix: after the last route every lane
+  lay 97.1 to 113.8 ps after the top's earliest clk_core register with its delay buffers
+  all in SLVT. The route fix took one buffer from each lane; u_lane1 still ended at
+  92.0 ps estimated with its remaining buffers in SLVT, and flat timing read the skew at
+  97.9 ps. With ``patches/route_fix_delay_chain.patch``, which takes delay buffers down
+  the chain until the estimate lies within 85 ps, the same top took two from u_lane1 and
+  read 91.8 ps (top-route-29) (make_signoff_7.rst).
 
 The read-buffer macros' leaves
 ------------------------------

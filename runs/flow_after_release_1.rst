@@ -6,7 +6,8 @@ before them. The figures of the first three below were first measured on runs bu
 hand from top-route-9's repaired tree on lane-route-9's views, stage by stage;
 make-signoff-3 then ran the flow with those three from a clean checkout,
 make-signoff-4 and make-signoff-5 with four, and make-signoff-6 with five. The sixth was
-run by hand on make-signoff-5's and make-signoff-6's tops (the last column of the table).
+run by hand on make-signoff-5's and make-signoff-6's tops, and make-signoff-7 ran all six
+from a clean checkout (the last column of the table).
 
 Commit 9c15dea (top_links_1.rst), measured on top-route-12:
 
@@ -45,17 +46,17 @@ Commit 44a5128 (make_signoff_3.rst), from make-signoff-3's one slew miss:
 .. csv-table::
    :header-rows: 1
 
-   "figure", "release 1.0 (top-route-13)", "top-route-12", "top-route-18", "make-signoff-3 (top-route-20)", "make-signoff-4 (top-route-22)", "make-signoff-5 (top-route-23)", "its route fix (top-route-24)", "make-signoff-6 (top-route-26)", "its route fix of dd3c1f6 (top-route-27)"
-   "slew over 320 ps at SS", "59 pins, worst 0.90 ns", "16 pins, worst 0.42 ns", "none, worst 0.288 ns", "1 pin, 0.342 ns", "none, worst 0.286 ns", "3 pins, worst 0.446 ns", "none, worst 0.315 ns", "none, worst 0.291 ns", "none, worst 0.291 ns"
-   "capacitance", "1 pin over", "none over", "none over", "none over", "none over", "none over", "none over", "none over", "none over"
-   "shorts and routing rules", "none", "none", "none", "none", "none", "1 short, 4 markers", "none", "none", "none"
-   "clock slew at TT (60 ps)", "77.2 ps on 11 pins", "48.3 ps", "39.8 ps", "39.5 ps", "37.5 ps", "42.8 ps", "42.8 ps", "44.1 ps", "44.1 ps"
-   "hold at FF", "+5.5 ps", "-0.35 ps on one scan path", "+2.1 ps", "+2.9 ps", "+3.4 ps", "+1.9 ps", "+2.3 ps", "+2.6 ps", "+2.6 ps"
-   "setup at SS", "+168.1 ps", "+168.5 ps", "+169.9 ps", "+168.4 ps", "+168.5 ps", "+136.4 ps", "+136.4 ps", "+140.9 ps", "+140.9 ps"
-   "clk_core skew across the hierarchy (100 ps)", "105.0 ps", "101.0 ps", "91.6 ps", "88.0 ps", "88.3 ps", "105.5 ps", "105.5 ps", "100.9 ps", "90.3 ps"
-   "crossing skew, lane and top divider (100 ps)", "91.2 ps", "88.8 ps", "80.9 ps", "84.0 ps", "82.9 ps", "73.1 ps", "73.1 ps", "66.0 ps", "51.7 ps"
-   "flat hold at FF, func and shift", "0.0 and -0.8 ps", "-1.2 and -5.8 ps", "0.0 and 0.0 ps (inside a lane, as in the release)", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps"
-   "sign-off of the top", "OPEN (ir, clocks, electrical, record)", "OPEN (ir, slack, electrical, record)", "OPEN (ir, record), 28 checks pass", "FAIL (electrical, record; ir open), 27 checks pass", "OPEN (ir), 28 checks pass", "FAIL (electrical, routing, lvs; ir open), 25 checks pass", "OPEN (ir), 28 checks pass", "OPEN (ir), 28 checks pass", "OPEN (ir), 29 checks pass"
+   "figure", "release 1.0 (top-route-13)", "top-route-12", "top-route-18", "make-signoff-3 (top-route-20)", "make-signoff-4 (top-route-22)", "make-signoff-5 (top-route-23)", "its route fix (top-route-24)", "make-signoff-6 (top-route-26)", "its route fix of dd3c1f6 (top-route-27)", "make-signoff-7 (top-route-28)"
+   "slew over 320 ps at SS", "59 pins, worst 0.90 ns", "16 pins, worst 0.42 ns", "none, worst 0.288 ns", "1 pin, 0.342 ns", "none, worst 0.286 ns", "3 pins, worst 0.446 ns", "none, worst 0.315 ns", "none, worst 0.291 ns", "none, worst 0.291 ns", "none, worst 0.315 ns"
+   "capacitance", "1 pin over", "none over", "none over", "none over", "none over", "none over", "none over", "none over", "none over", "none over"
+   "shorts and routing rules", "none", "none", "none", "none", "none", "1 short, 4 markers", "none", "none", "none", "none"
+   "clock slew at TT (60 ps)", "77.2 ps on 11 pins", "48.3 ps", "39.8 ps", "39.5 ps", "37.5 ps", "42.8 ps", "42.8 ps", "44.1 ps", "44.1 ps", "49.4 ps"
+   "hold at FF", "+5.5 ps", "-0.35 ps on one scan path", "+2.1 ps", "+2.9 ps", "+3.4 ps", "+1.9 ps", "+2.3 ps", "+2.6 ps", "+2.6 ps", "+1.5 ps"
+   "setup at SS", "+168.1 ps", "+168.5 ps", "+169.9 ps", "+168.4 ps", "+168.5 ps", "+136.4 ps", "+136.4 ps", "+140.9 ps", "+140.9 ps", "+133.2 ps"
+   "clk_core skew across the hierarchy (100 ps)", "105.0 ps", "101.0 ps", "91.6 ps", "88.0 ps", "88.3 ps", "105.5 ps", "105.5 ps", "100.9 ps", "90.3 ps", "97.9 ps"
+   "crossing skew, lane and top divider (100 ps)", "91.2 ps", "88.8 ps", "80.9 ps", "84.0 ps", "82.9 ps", "73.1 ps", "73.1 ps", "66.0 ps", "51.7 ps", "62.9 ps"
+   "flat hold at FF, func and shift", "0.0 and -0.8 ps", "-1.2 and -5.8 ps", "0.0 and 0.0 ps (inside a lane, as in the release)", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps", "0.0 and 0.0 ps"
+   "sign-off of the top", "OPEN (ir, clocks, electrical, record)", "OPEN (ir, slack, electrical, record)", "OPEN (ir, record), 28 checks pass", "FAIL (electrical, record; ir open), 27 checks pass", "OPEN (ir), 28 checks pass", "FAIL (electrical, routing, lvs; ir open), 25 checks pass", "OPEN (ir), 28 checks pass", "OPEN (ir), 28 checks pass", "OPEN (ir), 29 checks pass", "OPEN (ir), 28 checks pass"
 
 
 Commit 6851cf6 (make_signoff_5.rst), from make-signoff-5's top:

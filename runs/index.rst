@@ -77,6 +77,8 @@ top-route-25    ct_top  6_final       +136.4  0          +2.3   291      0     4
 lane-route-14   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
 top-route-26    ct_top  6_final       +140.9  0          +2.6   242      0     4,925.7     32,182  69.7%
 top-route-27    ct_top  6_final       +140.9  0          +2.6   242      0     4,925.6     32,181  69.7%
+lane-route-15   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
+top-route-28    ct_top  6_final       +133.2  0          +1.5   259      0     4,931.7     32,230  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================
@@ -179,6 +181,13 @@ top-route-26    053db78, the same make signoff run                      make_sig
 top-route-27    053db78, top-route-26's last route through the route    make_signoff_6.rst
                 fix of dd3c1f6, threshold voltage sessions and
                 finish, by hand at eight threads
+lane-route-15   053db78, make signoff on a clean clone of 5f8d61a        make_signoff_7.rst
+                (make-signoff-7)
+top-route-28    053db78, the same make signoff run                      make_signoff_7.rst
+top-route-29    053db78, top-route-28's last route through the route    make_signoff_7.rst
+                fix of 5f8d61a with the patch
+                route_fix_delay_chain.patch, threshold voltage
+                sessions and finish, by hand at six threads
 =============== ======================================================= ===================
 
 The pictures ``ct_lane_place.png`` (lane-place-4) and ``ct_top_place.png``
@@ -282,4 +291,11 @@ the two levels of make-signoff-6, one ``make signoff`` from a clean clone of 8db
 an empty build folder at eight threads. The lane's database is byte for byte
 lane-route-13's; the top's differs from top-route-23's from the clock balance's database
 on. top-route-27 is top-route-26 after the route fix of dd3c1f6, which took one delay
-buffer from u_lane1's branch, and the picture ``ct_top_final.png`` is drawn from its GDS.
+buffer from u_lane1's branch.
+
+lane-route-15 and top-route-28 are the two levels of make-signoff-7, one ``make signoff``
+from a clean clone of 5f8d61a with an empty build folder at eight threads. The lane's
+record row and routed picture are those of lane-route-14. The top's overflow is CUGR's at
+the post-route repair's own global route. top-route-29 is top-route-28 after the route
+fix with ``patches/route_fix_delay_chain.patch``, which took two delay buffers from
+u_lane1's branch; the picture ``ct_top_final.png`` is drawn from top-route-28's GDS.

@@ -8,45 +8,36 @@ send each packet of 4 beamlets by 64 time samples as a 1,098-byte UDP frame to o
 level `ct_top` (eight `fakeregfile_128x64` read-buffer macros) around four copies of the
 hardened lane partition `ct_lane` (four stage-1 macros each).
 
-<img src="runs/ct_top_final.png" width="420" alt="ct_top of top-route-27 (make-signoff-6 with the route fix of dd3c1f6): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
+<img src="runs/ct_top_final.png" width="420" alt="ct_top of top-route-28 (make-signoff-7): the read-buffer macros along the north edge, the four lanes below, the links to lanes 1 to 3 on M7">
 
 The specification, interface, integration notes and design review are in doc/. The runs
 that decided something are recorded in runs/.
 
 ## Status
 
-The last clean run is make-signoff-6: one `make signoff` from a clean checkout of 8dbfa78,
+The last clean run is make-signoff-7: one `make signoff` from a clean checkout of 5f8d61a,
 beside the locked limits so that both sign-off runs compare the lock, with an empty build
-folder and an empty HOME at eight threads (runs/make_signoff_6.rst). 8dbfa78 holds the
-mended round-robin arbiters (053db78), flat timing that fails on a negative slack, and the
-route fix after the post-route repair's last route (6851cf6). Its levels are lane-route-14
-and top-route-26. Every step passed except `hier-clock-report`: the clk_core skew across
-the hierarchy read 100.9 ps of 100. Commit dd3c1f6 therefore makes the route fix take one
-delay buffer from a lane that is too late even with all its delay buffers in SLVT. It was
-run by hand on make-signoff-6's top with the rest of the top's back end and every top step
-after it (top-route-27), and before that on make-signoff-5's top (top-route-25). f88f896
-then puts the search for the top's earliest clk_core register, which the lane_clock step
-and the route fix share, in one procedure; on a copy of top-route-27's top it gave the
-same lane figures and database. No clean `make signoff` of the current flow has run yet.
-The commits after f88f896 change only run records, the README and signoff/pending.
+folder and an empty HOME at eight threads (runs/make_signoff_7.rst). Its levels are
+lane-route-15 and top-route-28, and every figure below is from it unless a run is named.
+The commits after 5f8d61a change only documents, run records, signoff/pending and
+`patches/`, which the build does not read. Every step of the run passed; the top's
+sign-off step is OPEN, not PASS, on its ir `tool:` row alone, so make ends in an error.
 
-- `ct_lane` is signed off. Its whole `signoff run` in make-signoff-6 gives SIGNOFF PASS
-  (28 checks, the lock included); its database is byte for byte make-signoff-5's and its
-  record row is unchanged. `signoff run --release` gave SIGNOFF PASS (29 checks) in
-  make-signoff-3 on a lane whose record it matches; it was not run again.
-- `ct_top` is not signed off. In make-signoff-6 (top-route-26) and on top-route-27 its
-  whole run gives SIGNOFF OPEN: every check passes (28 and 29, with record on
-  top-route-27) but ir, which stays open on its `tool:` row (2.37% VDD and 2.20% VSS from
-  the solver's one-node lane model; the own check `make lane-pin-drop` reads 0.655% of the
-  top's 1%). Setup +140.9 ps at SS and hold +2.6 ps at FF are met in both modes, no pin is
-  over the slew limit (worst 291.3 ps of 320 at SS), and drc, lvs, routing, equiv, rtl,
-  crossings, clocks, electrical, goals and levels pass.
-- The own scripts pass on top-route-27, `make hier-clock-report` included (clk_core skew
-  90.3 ps of 100): flat timing, final checks, timing per mode and corner, both
-  crossing-skew reports, the scan flush, the four-state reset simulation, the divider phase
-  on the final netlists, the top's drop at the lane pins and the hand-off with its check.
-  In make-signoff-6 all passed but `hier-clock-report` (100.9 ps), which stays in
-  signoff/pending until a clean run of dd3c1f6 meets it.
+- `ct_lane` is signed off. Its whole `signoff run` gives SIGNOFF PASS (28 checks, the lock
+  included); its record row in runs/signoff.csv is unchanged by the run's `--record`.
+  `signoff run --release` gave SIGNOFF PASS (29 checks) in make-signoff-3 on a lane whose
+  record it matches; it was not run again.
+- `ct_top` is not signed off. Its whole run gives SIGNOFF OPEN: 28 checks pass, and ir
+  stays open on its `tool:` row (2.37% VDD and 2.20% VSS from the solver's one-node lane
+  model; the own check `make lane-pin-drop` reads 0.655% of the top's 1%). Setup +133.2 ps
+  at SS and hold +1.5 ps at FF are met in both modes, no pin is over the slew limit (worst
+  314.6 ps of 320 at SS), and drc, lvs, routing, equiv, rtl, crossings, clocks,
+  electrical, goals and levels pass.
+- The own scripts pass: flat timing, the clock figures across the hierarchy (clk_core
+  skew 97.9 ps of 100), final checks, timing per mode and corner, both crossing-skew
+  reports, the lane clock report, the scan flush, the four-state reset simulation, the
+  divider phase on the final netlists and the hand-off with its check, all steps of the
+  run; `make lane-pin-drop`, run on its build after it, passes too.
 
 The design is therefore not signed off at the top: the static drop stands on a `tool:` row
 of sign-off's model of a hardened block, with the own check in its place.
@@ -57,12 +48,14 @@ with 25 checks passed (ir, clocks, electrical and record open).
 
 Closed: the first pass through scan, clock trees, routing and GDS with a whole sign-off
 run at both levels, RTL freeze, the re-planned outline and clock budget, the hand-off
-views and integration notes, and release 1.0. Open: the items under Open items.
+views and integration notes, release 1.0, and a clean `make signoff` of the flow with the
+route fix in which every step passes. Open: the items under Open items.
 
 The RTL was frozen at commit 6c0e5c1. Its one change since is 053db78, from a four-state
 simulation in which lanes 2 and 3 were no longer granted: the three round-robin arbiters
-index `request` with an unsigned candidate (`make round-robin` tests it). Coverage is 100% of lines and branches at both levels, the mutants pass their
-bars at both levels, and coverage and mutants run in CI.
+index `request` with an unsigned candidate (`make round-robin` tests it). Coverage is 100%
+of lines and branches at both levels, the mutants pass their bars at both levels, and
+coverage and mutants run in CI.
 
 | item | state |
 |---|---|
@@ -73,21 +66,20 @@ bars at both levels, and coverage and mutants run in CI.
 | coverage (`make coverage`, in CI) | 100% of lines and branches at both levels |
 | mutants (`make mutants`, in CI) | bars met at both levels; ct_lane 30 of 30 caught, ct_top 30 of 30 and 19 of 20 control; the one survivor is proved invisible under the read-link protocol (`make rx-empty-proof`, in CI) |
 | lane through placement with its checks (`make ci-flow`) | pass, placed at 52.2% |
-| `make signoff` from a clean checkout | make-signoff-6 (8dbfa78): every step ran, 305 minutes in all; the top's sign-off run is OPEN on ir alone, and every step passes except `hier-clock-report` (clk_core skew 100.9 ps of 100) (runs/make_signoff_6.rst) |
-| route fix with the lanes' clock step (dd3c1f6, by hand) | top-route-27 on make-signoff-6's top: the top's sign-off run is OPEN on ir alone; every top step of `make signoff` after it passes, `hier-clock-report` included (clk_core skew 90.3 ps of 100) (top-route-25 on make-signoff-5's top: the same, skew 91.5 ps) |
-| whole `signoff run` of the lane | make-signoff-6: SIGNOFF PASS (28 checks, the lock included); SIGNOFF PASS with `--release` (29 checks) in make-signoff-3 |
-| whole `signoff run` of the top | make-signoff-6 (top-route-26) and top-route-27: SIGNOFF OPEN, 28 and 29 checks pass; ir open on its `tool:` row |
-| flat timing across the hierarchy (`make flat-timing`) | top-route-27: met in both modes, judged on the unrounded slack; setup +128.7 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane); the same step fails, as it must, with 50 ps of hold uncertainty (-42.0 ps) |
-| clock figures across the hierarchy (`make hier-clock-report`) | top-route-27: pass, clk_core skew 90.3 ps of 100; crossing skews 59.7 of 80 and 51.7 of 100 ps (100.9 ps in make-signoff-6 before the route fix of dd3c1f6) |
-| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | make-signoff-6 (lane) and top-route-27 (top): pass in mode func at SS and FF |
-| lane clock report (`make lane-clock-report`) | make-signoff-6: pass, loop latency within 1.0 ps of the SDC |
-| floorplan, utilization, SLVT and scan targets (`make final-checks`) | top-route-27: pass at both levels; lane routed at 56.2% |
-| timing per mode and corner (`make final-timing`) | top-route-27: ran at both levels, one mode and corner a session |
-| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% on top-route-27 and top-route-25, as on make-signoff-3's to make-signoff-5's databases |
-| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | top-route-27: pass on the final netlists of both levels (make-signoff-6: the same) |
+| `make signoff` from a clean checkout | make-signoff-7 (5f8d61a): every step passes, 272 minutes in all; the top's sign-off run is OPEN on ir alone (runs/make_signoff_7.rst) |
+| whole `signoff run` of the lane | SIGNOFF PASS (28 checks, the lock included); SIGNOFF PASS with `--release` (29 checks) in make-signoff-3 |
+| whole `signoff run` of the top | SIGNOFF OPEN, 28 checks pass; ir open on its `tool:` row |
+| flat timing across the hierarchy (`make flat-timing`) | met in both modes, judged on the unrounded slack; setup +131.2 ps in func at SS, hold 0.0 ps at FF in both modes (inside a lane); the same step fails, as it must, with 50 ps of hold uncertainty (-42.0 ps) |
+| clock figures across the hierarchy (`make hier-clock-report`) | pass; clk_core skew 97.9 ps of 100, cfg_clk 53.4 ps; crossing skews 59.8 of 80 and 62.9 of 100 ps |
+| crossing-skew reports (`make lane-crossing-report`, `make top-crossing-report`) | pass in mode func at SS and FF at both levels |
+| lane clock report (`make lane-clock-report`) | pass, loop latency within 1.0 ps of the SDC |
+| floorplan, utilization, SLVT and scan targets (`make final-checks`) | pass at both levels; lane routed at 56.2% |
+| timing per mode and corner (`make final-timing`) | ran at both levels, one mode and corner a session |
+| top's drop at the lane pins (`make lane-pin-drop`) | 0.655% of 1% |
+| scan flush (`make scan-flush`) and four-state reset simulation (`make reset-xprop`, `make reset-xprop-final`) | pass on the final netlists of both levels |
 | four-state runs of the round-robin arbiters (`make round-robin`, in CI) | pass on the RTL; fail, as they must, with the old signed index |
-| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on top-route-27's final netlists (make-signoff-6: the same) |
-| hand-off views (`make handoff`, `make handoff-check`) | built on top-route-27 for both levels with their MANIFEST, and `make handoff-check` passes on them (make-signoff-6: the same on top-route-26) |
+| divider phase simulation (`make divider-phase`, `make divider-phase-final`) | pass on the RTL (in CI) and on the final netlists |
+| hand-off views (`make handoff`, `make handoff-check`) | built for both levels with their MANIFEST, and `make handoff-check` passes on them |
 
 ## Flow changes after release 1.0
 
@@ -98,31 +90,30 @@ specification's Clock tree section, with the run record that holds each.
 
 ## Targets
 
-Figures are from make-signoff-6 (commit 8dbfa78; lane-route-14) and, for the top, from
-top-route-27, make-signoff-6's top after the route fix of dd3c1f6 by hand, unless a run is
-named; runs/index.rst has the runs and their commits. The routed figures are from
-sign-off's own extraction unless a script is named.
+Figures are from make-signoff-7 (commit 5f8d61a; lane-route-15 and top-route-28);
+runs/index.rst has the runs and their commits. The routed figures are from sign-off's own
+extraction unless a script is named.
 
 | target | bound | measured | run |
 |---|---|---|---|
-| setup, both modes, SS, lane | 0 ps | func +58.2 ps, shift +1,615 ps | sign-off |
+| setup, both modes, SS, lane | 0 ps | func +58.2 ps, shift +4,282 ps | sign-off |
 | hold, both modes, FF, lane | 0 ps | +0.05 ps in both modes | sign-off |
-| setup, top | 0 ps | func +140.9 ps at SS (was -310.4 ps in top-route-7); shift +4,904 ps | sign-off |
-| hold, top | 0 ps | +2.6 ps at FF in both modes, +17.9 ps at SS (was -22.8 ps at FF in top-route-7) | sign-off |
-| slew and capacitance, top | 320 ps, Liberty's | no pin over; worst slew 291.3 ps at SS (3 pins up to 445.5 ps in make-signoff-5 before the route fix, 59 pins and 1 over capacitance in release 1.0) | sign-off |
-| clock pin slew at TT, top | 60 ps | 44.1 ps (77.2 ps on 11 pins in release 1.0) | sign-off |
-| setup and hold, flat across the hierarchy | 0 ps, on the unrounded slack | setup met in both modes (+128.7 ps worst in func, +4,596 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
+| setup, top | 0 ps | func +133.2 ps at SS; shift +4,890 ps | sign-off |
+| hold, top | 0 ps | +1.5 ps at FF in both modes, +12.9 ps at SS | sign-off |
+| slew and capacitance, top | 320 ps, Liberty's | no pin over; worst slew 314.6 ps at SS | sign-off |
+| clock pin slew at TT, top | 60 ps | 49.4 ps | sign-off |
+| setup and hold, flat across the hierarchy | 0 ps, on the unrounded slack | setup met in both modes (+131.2 ps worst in func, +4,590 ps in shift); FF hold met in both modes (0.0 ps, inside the lanes) | `make flat-timing` |
 | lane utilization, routed | 56% within 2 | 56.2% (52.2% placed, held to 52% within 2) | `make final-checks` |
 | lane die area | at most 9,800 um2 | 9,662 um2 (252.0 x 38.34 um) | sign-off goals |
 | top die area | at most 68,000 um2 | 66,034 um2 (277.92 x 237.6 um) | sign-off goals |
 | top aspect, width over height | 1.15 to 1.25 | 1.170 | sign-off goals |
-| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,855 buffers | `make final-checks` |
+| channels between lanes | at most 10 um, buffers only | 4.86 um; no logic cell, 1,854 buffers | `make final-checks` |
 | insertion delay, lane, SS | 600 ps clk_core, 700 ps divided | clk_core 307.9 ps, clk_half 270.2 ps, clk_qtr 235.1 ps | `make lane-clock-report` |
-| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 561.8 ps, top clk_half 549.6 ps, lanes' clk_half up to 521.6 ps | `make hier-clock-report` |
+| insertion delay across the hierarchy, SS | 600 ps clk_core, 700 ps divided | clk_core 571.1 ps, top clk_half 551.7 ps, lanes' clk_half up to 531.0 ps | `make hier-clock-report` |
 | skew inside a lane, SS | 80 ps | clk_core 59.6 ps, clk_half 29.4 ps, clk_qtr 5.9 ps | `make lane-clock-report` |
-| skew across the hierarchy, SS | 100 ps | clk_core 90.3 ps (100.9 ps, missed, in make-signoff-6 before the route fix of dd3c1f6; 105.0 ps in release 1.0), cfg_clk 50.5 ps | `make hier-clock-report` |
-| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.7 ps SS (117.9 ps in top-route-7) | `make lane-clock-report`, `make hier-clock-report` |
-| crossing skew, lane divider to top divider | 100 ps | 51.7 ps SS (138.9 ps in top-route-7) | `make hier-clock-report` |
+| skew across the hierarchy, SS | 100 ps | clk_core 97.9 ps, cfg_clk 53.4 ps | `make hier-clock-report` |
+| crossing skew, core to divided | 80 ps | lane 57.2 ps SS, 50.0 ps FF; across the hierarchy 59.8 ps SS | `make lane-clock-report`, `make hier-clock-report` |
+| crossing skew, lane divider to top divider | 100 ps | 62.9 ps SS | `make hier-clock-report` |
 | divided-clock loop latency in the lane's SDC | the extracted loop, within 2 ps | 0.1 ps (clk_half) and 1.0 ps (clk_qtr) at SS | `make lane-clock-report` |
 | SLVT share | at most 35% | lane 23.4%, top 9.9% | `make final-checks` |
 | static IR drop | 1% lane, 1% top, 2% per rail | lane 0.39% (sign-off); top 0.655% at the lane pins (`make lane-pin-drop`), against sign-off's 2.37% from its one-node lane model (a `tool:` row) | sign-off, `make lane-pin-drop` |
@@ -130,64 +121,60 @@ sign-off's own extraction unless a script is named.
 | frame period, worst MAC port | at most 128 clk_qtr | 128.000 | sign-off bench, test=workload |
 | dropped samples, workload | 0 | 0 | sign-off bench, test=workload |
 | lane size | about 26,000 cells | 25,548 at synthesis, 27,933 placed in the routed lane | sign-off |
-| top's own size | about 15,000 cells | 25,294 at synthesis, 32,181 placed in the routed top (114,864 logic cells at all levels as sign-off counts them) | sign-off |
+| top's own size | about 15,000 cells | 25,294 at synthesis, 32,230 placed in the routed top (114,864 logic cells at all levels as sign-off counts them) | sign-off |
 | timing arcs of the lane view on wr_link_, rd_link_, mac_ | present (finding B2) | present at each corner; only rd_link_last has none | final views |
 
 The SRAM timing rests on the kit's typical-only abstract, so every path through a macro
 is an estimate. Sign-off's clocks check holds clock pins to 60 ps at TT; the lane clock
 report prints the worst clock slew without a verdict.
 
-![ct_lane of make-signoff-6 (lane-route-14; its database is byte for byte make-signoff-5's, and its picture release 1.0's)](runs/ct_lane_final.png)
+![ct_lane of make-signoff-7 (lane-route-15; its record row and picture are those of the earlier clean runs)](runs/ct_lane_final.png)
 
 ## Open items
 
 Each miss of a sign-off check or an own script on the current flow stands in
-signoff/pending with its figure. runs/make_signoff_6.rst has the figures of the last clean
-run and of the route fix of dd3c1f6 on it and on make-signoff-5's top,
+signoff/pending with its figure. runs/make_signoff_7.rst has the figures of the last clean
+run and of the route fix patch on its top; runs/make_signoff_6.rst,
 runs/make_signoff_5.rst, runs/make_signoff_4.rst, runs/make_signoff_3.rst,
 runs/top_eco_3.rst, runs/closure_2.rst, runs/closure_1.rst and runs/full_pass_2.rst the
 earlier passes.
 
-- A clean `make signoff` of dd3c1f6 or f88f896 has not run. make-signoff-6 ran 8dbfa78, and the
-  route fix of dd3c1f6 was run by hand on its top and on make-signoff-5's, each followed by
-  the threshold voltage sessions, the finish stage, the top's whole sign-off run and every
-  top step of `make signoff` (runs/make_signoff_6.rst).
-- clk_core skew across the hierarchy: 100.9 ps of 100 in make-signoff-6 and 105.5 ps in
-  make-signoff-5 (`make hier-clock-report`), with u_lane1's clock pin late on three delay
-  buffers already SLVT. With the route fix of dd3c1f6, by hand, it reads 90.3 ps on
-  top-route-27 and 91.5 ps on top-route-25; it stays in signoff/pending until a clean run
-  of the flow meets it.
+- clk_core skew across the hierarchy meets its bound by 2.1 ps: 97.9 ps of 100. After
+  the last route every lane lay 97.1 to 113.8 ps after the top's earliest clk_core
+  register by the post-route repair's estimate, even with its delay buffers all in SLVT.
+  The route fix takes at most one delay buffer from a lane, and u_lane1 ended at 92.0 ps
+  of the 85 ps estimate with its two remaining buffers in SLVT. The patch
+  `patches/route_fix_delay_chain.patch` makes the route fix take delay buffers from the
+  pin back until the estimate lies within 85 ps; run by hand on make-signoff-7's top it
+  took two from u_lane1 and gave 91.8 ps (top-route-29). It is not in the flow, and no
+  clean `make signoff` has run with it. Its estimate counts each removed buffer at its
+  whole delay in SLVT, likely a few ps more than the lane gains from it.
 - The top's back end does not repeat exactly at eight threads: make-signoff-6's clock
-  balance database differs from make-signoff-5's in two bytes although the database before
-  it is the same, and the two tops differ from the global route on. The cause was not
-  looked for.
-- Top slew after the last route: the route fix now routes again every net over the limit
-  at SS and stops the flow if one is left. The threshold voltage swaps for hold that follow
-  it slow cells down and are not checked for slew before sign-off; top-route-27's worst is
-  291.3 ps of 320 at SS.
+  balance database differed from make-signoff-5's in two bytes although the database
+  before it was the same, and the tops differ from there on. make-signoff-7's last route
+  left the lanes 97.1 to 113.8 ps late by the estimate with SLVT buffers, where
+  make-signoff-6's left them 74.2 to 94.9 ps. The cause was not looked for.
+- Top slew after the last route: the route fix routes again every net over the limit at
+  SS and stops the flow if one is left. The threshold voltage swaps for hold that follow
+  it slow cells down and are not checked for slew before sign-off; the worst is 314.6 ps
+  of 320 at SS.
 - Hold after the last route is met by threshold voltage swaps, which run out on some
   paths: on top-route-18 the input `bf_data[65]` into u_lane2 was left at +1.8 ps with no
-  slower cell on its path (its launch is a port), and on top-route-16, before the
-  launching register was a candidate, thirteen endpoints. make-signoff-3, make-signoff-4,
-  top-route-24 and top-route-27 needed one, one, four and one swaps and met +2.9, +3.4,
-  +2.3 and +2.6 ps, but a
-  route that moves such an input further would need a cell added and routed.
+  slower cell on its path (its launch is a port). make-signoff-7 needed seven swaps in
+  func and met +1.5 ps at FF, with one path left under the sessions' 2 ps margin; a route
+  that moves such an input further would need a cell added and routed.
 - Top static drop: sign-off reads 2.37% from its model of a hardened block, which draws
-  each lane's current at the centre of each of its M6 pin shapes; signoff 1.6d reads the
-  same on top-route-12, top-route-14 to 19, make-signoff-3's top-route-20,
-  make-signoff-4's top-route-22, top-route-23 to 25, and make-signoff-6's top-route-26
-  and 27. The own check
-  (`make lane-pin-drop`), with the current where the lane's own sign-off drew it, reads
-  0.655% of the top's 1%, and with the lane's 0.39% the sum stays inside 2% per rail. This
-  is a `tool:` row (runs/top_ir_1.rst); the grid was not refitted to the solver's model.
-  While it stands, the top's verdict can be SIGNOFF OPEN at best, not PASS.
-- The records in runs/signoff.csv were written with `--record` by make-signoff-6: the
-  lane's (unchanged) and the top's (top-route-26). The next whole run of either level
-  compares against them; top-route-27's run, without `--record`, passed its record check
-  against them.
+  each lane's current at the centre of each of its M6 pin shapes, and signoff 1.6d reads
+  the same on every routed top since top-route-12. The own check (`make lane-pin-drop`),
+  with the current where the lane's own sign-off drew it, reads 0.655% of the top's 1%,
+  and with the lane's 0.39% the sum stays inside 2% per rail. This is a `tool:` row
+  (runs/top_ir_1.rst); the grid was not refitted to the solver's model. While it stands,
+  the top's verdict can be SIGNOFF OPEN at best, not PASS.
+- The records in runs/signoff.csv were written with `--record` by make-signoff-7: the
+  lane's (unchanged) and the top's (top-route-28). The next whole run of either level
+  compares against them.
 - The strip's data paths are not held in their bit columns by regions or guides. The
-  measured demand called for 3.24 um more strip and the outline gives 15.1 um; the
-  detours that cost 310 ps in top-route-7 are gone.
+  measured demand called for 3.24 um more strip and the outline gives 15.1 um.
 - The top's own logic is 25,294 cells at synthesis against the plan's estimate of 15,000.
   The write arbiter's landing buffers and the select onto W are most of it (the
   specification's Size section); nothing was padded or cut.
@@ -203,9 +190,9 @@ earlier passes.
   release, where the design's own bench binds. The third survivor, on `rx_empty`'s link
   term at `ct_top`, is shown invisible at the ports by a k-induction proof under the
   read-link protocol's assumptions (runs/rx_empty_proof.rst), not by a test.
-- make-signoff-3's step logs of its first six steps were overwritten during the run by a
-  dry run of the signoff target (runs/make_signoff_3.rst); their status rows were written
-  back from the values read before it, and the flow's own stage logs are whole.
+- The integration notes give the figures of release 1.0's hand-off (clk_core skew
+  105.0 ps among them), not those of make-signoff-7.
+- `signoff run --release` has not run on either level since make-signoff-3.
 
 ## Running
 
@@ -218,8 +205,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 then holds the placed lane to its floorplan and scan targets; and `signoff run --early` on
 the placed lane; then it writes the lane's timing views, synthesizes the top on them and
 runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean clone of
-commit dd3c1f6, with an empty HOME and JOBS=4 beside the by-hand runs of top-route-27, it
-took 23 minutes.
+commit 2b5cc6f, with an empty HOME and JOBS=4 beside make-signoff-7, it took 23 minutes
+(that clone had no locked limits beside it, so its lock steps were not applicable).
 
 | target | what it does |
 |---|---|
@@ -241,7 +228,9 @@ took 23 minutes.
 | `make rx-empty-proof` | k-induction proof that the `rx_empty` link-term mutant changes nothing under the read-link protocol |
 | `make lane-pin-drop` | the top's static drop at the lane pin shapes with each lane's current where its own sign-off drew it |
 | `make strip-demand` | horizontal routing demand of the top strip by layer, band and net class, with detours |
-| `scripts/link_detours.tcl`, `scripts/link_detours_routed.py`, `scripts/m7_strap_experiment.tcl` | the links of lanes 1 to 3 routed round the lane stack, in the guides and in the routed wires, and the global route with the M7 straps over the lanes changed (runs/top_links_1.rst) |
+| `scripts/link_detours.tcl`, `scripts/link_detours_routed.py`, `scripts/m7_strap_experiment.tcl` | outside the build and CI: the links of lanes 1 to 3 routed round the lane stack, in the guides and in the routed wires, and the global route with the M7 straps over the lanes changed; they run at commit 9c15dea, on the databases of top-route-9, 10 and 12 (runs/top_links_1.rst) |
+| `scripts/net_slew.tcl`, `scripts/link_side_guides.tcl` | outside the build and CI: the worst sink slew of each signal net, and the links with a guide below M7 in a side channel; they run at commits 57764ed and 9a01331, on make-signoff-3's top databases (runs/make_signoff_3.rst) |
+| `patches/route_fix_delay_chain.patch` | outside the build and CI: the route fix taking delay buffers from a lane's pin back until its estimate lies within 85 ps; it applies with `git apply` to `flow/ct_top/route_fix.tcl` at 5f8d61a, and ran by hand on make-signoff-7's top (top-route-29, runs/make_signoff_7.rst) |
 | `make final-checks`, `make final-timing` | floorplan, utilization, SLVT and scan targets, and timing per mode and corner, of both routed levels |
 | `make flat-timing`, `make hier-clock-report` | flat timing of the top with its four lanes, and the clock figures across the hierarchy |
 | `make reset-xprop-final`, `make lane-final-image`, `make top-final-image` | the reset simulation on both final netlists, and the routed pictures in runs/ |
