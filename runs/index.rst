@@ -79,6 +79,7 @@ top-route-26    ct_top  6_final       +140.9  0          +2.6   242      0     4
 top-route-27    ct_top  6_final       +140.9  0          +2.6   242      0     4,925.6     32,181  69.7%
 lane-route-15   ct_lane 6_final       +58.2   0          +0.05  0        0     4,155.0     27,933  56.2%
 top-route-28    ct_top  6_final       +133.2  0          +1.5   259      0     4,931.7     32,230  69.7%
+top-route-29    ct_top  6_final       +133.2  0          +1.5   259      0     4,931.6     32,229  69.7%
 =============== ======= ============= ======= ========== ====== ======== ===== =========== ======= =====
 
 =============== ======================================================= ===================

@@ -160,7 +160,19 @@ buffers at 50.3 ps together, so its estimate is likely optimistic by a few ps a 
 the lanes were not measured again in SLVT after the patch's route. Flat timing, the clock figures
 across the hierarchy, the final checks, timing per mode and corner, the lane clock and
 both crossing-skew reports, the scan flush, the reset simulation and the divider phase
-simulation passed on top-route-29; its sign-off run and hand-off are below.
+simulation passed on top-route-29. Its whole sign-off run, at six jobs without
+``--record``, ran after the lane's sign-off run of make-signoff-7 had been copied into its
+build folder (a first run without it failed on levels and record, since it then counted
+the lanes with no power of their own):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ct_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +133.2 ps at SS, hold +1.5 ps at FF and the worst slew, 314.6 ps at SS, are those
+of top-route-28. ``make handoff`` and ``make handoff-check``, run again after that
+sign-off run, pass; the first check had run while the sign-off run was rewriting its
+folder, and failed for want of its report. Excerpt: ``top_route_29_signoff.txt``.
 
 The patch is not in the flow, so that the flow on main is the flow of make-signoff-7; it
 applies to ``flow/ct_top/route_fix.tcl`` of 5f8d61a with ``git apply``.

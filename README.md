@@ -205,8 +205,7 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 then holds the placed lane to its floorplan and scan targets; and `signoff run --early` on
 the placed lane; then it writes the lane's timing views, synthesizes the top on them and
 runs `signoff run --early` on the top's netlist. `.ci/run` calls it; from a clean clone of
-commit 2b5cc6f, with an empty HOME and JOBS=4 beside make-signoff-7, it took 23 minutes
-(that clone had no locked limits beside it, so its lock steps were not applicable).
+commit fb2a3f0 beside the locked limits, with an empty HOME and JOBS=4, it took 20 minutes.
 
 | target | what it does |
 |---|---|
